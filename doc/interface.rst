@@ -278,7 +278,7 @@ both links keep moving while the producer keeps to the contract.
      - Outcome
    * - Beat and face accepted in one cycle, the face names a slot of the beat
      - The face reads the old contents, and the write waits for that read
-   * - Both vertices of a beat name one slot
+   * - Both vertices of a beat are written to one slot below ``VRF_ENTRIES``
      - ``ERROR.BEAT_SAME_SLOT`` is set and vertex 1 is stored
    * - A beat names a slot of ``VRF_ENTRIES`` or more
      - ``ERROR.VERTEX_SLOT`` is set and that vertex is not stored; the other vertex of
@@ -288,7 +288,8 @@ both links keep moving while the producer keeps to the contract.
    * - A face names a slot that no beat has written since the core reset
      - ``ERROR.FACE_UNWRITTEN`` is set and the face is dropped
 
-A dropped face emits nothing and is not counted in ``FACE_COUNT``. When a face names
+The slot field of a vertex whose ``vl_write`` bit is clear is ignored. A dropped face
+emits nothing and is not counted in ``FACE_COUNT``. When a face names
 both an out-of-range slot and an unwritten one, only ``ERROR.FACE_SLOT`` is set.
 
 Face processing
@@ -486,7 +487,8 @@ clockwise faces are. A face of zero area is front-facing. ``CULL`` bit 0 culls
 back-facing faces and bit 1 front-facing ones. ``MODE_FRONT`` and ``MODE_BACK`` give
 the polygon mode for each facing: 0 fill, 1 line, 2 point; 3 acts as fill.
 
-``CREDIT_LIMIT`` accepts 1 to 256. A write of 0 or of more than 256 leaves the limit
+``CREDIT_LIMIT`` accepts 1 to 256 in bits 8:0, and bits 31:9 of the write data are
+ignored. A write of 0 or of more than 256 to bits 8:0 leaves the limit
 unchanged, sets ``ERROR.CREDIT_LIMIT`` and is acknowledged. A limit of zero would let
 the reorder buffer fill with nothing draining, and a later write would then wait for
 ever for the faces in the skid buffer.

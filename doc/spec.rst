@@ -9,6 +9,277 @@ ASAP7 at 1.0 GHz, instantiated unchanged in each of the chip's twelve raster eng
 The ports, records, registers and the outcome of every conflict are given in the
 Claystone-PMX interface document, which this specification does not repeat.
 
+Operation
+---------
+
+The vertex and face links each land in a two-entry skid buffer. Beats are written
+into the vertex register file in the order of acceptance, and faces are issued in
+the order of acceptance, at most one every second cycle. In the cycle of issue the
+face's three slots are read for setup and for the two expander lanes, and one cycle
+later lane 0 reads vertex 2, after which the face holds no slot. Setup snaps the
+coordinates, forms the exact signed area and decides facing, culling and mode five
+cycles after issue. Dispatch then allocates reorder slots to the primitives that the
+face emits. Setup goes on to compute the depth slope and the bias, which reaches the
+lanes twelve cycles after issue. Each lane holds the face's operands in a queue until
+its bias arrives, then builds its primitives and writes them into the reorder buffer.
+The buffer drains in slot order, which is API order, two primitives a cycle, as
+credits allow.
+
+Nothing after the issue stalls. A face is issued only when the reorder buffer has
+three free slots beyond those reserved for faces already issued, so every primitive
+has a slot when the lanes write it.
+
+Pipeline and cycle budget
+-------------------------
+
+Cycles are counted from the edge at which the face is accepted on the face link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Cycles
+     - Total
+   * - Face input register, issue
+     - 1
+     - 1
+   * - Register file read for setup and lanes
+     - 1
+     - 2
+   * - Snap and deltas
+     - 1
+     - 3
+   * - Area products, in two halves
+     - 2
+     - 5
+   * - Area sum, facing, mode, decision
+     - 1
+     - 6
+   * - Normalize and seed
+     - 1
+     - 7
+   * - Newton step
+     - 2
+     - 9
+   * - Slopes
+     - 2
+     - 11
+   * - Bias
+     - 2
+     - 13
+   * - Expansion and bias join
+     - 3
+     - 16
+   * - Buffer write and read, or bypass
+     - 2
+     - 18
+   * - Output register
+     - 1
+     - 19
+
+The budget is 28 cycles, which leaves 9 cycles for pipelining that placement may call
+for. The measured figure is given in the README with the run that made it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Memory
+     - Implementation
+     - Size
+   * - Vertex register file
+     - Flops, clock gated per entry, written bits reset by the core reset only
+     - ``VRF_ENTRIES`` x 80
+   * - Reorder buffer
+     - Four ``fakeram7_64x256`` banks, single port, 33.25 x 46.8 um, pins on the
+       west edge on M4
+     - 4 x 64 x 256
+   * - Reorder valid bits
+     - Flops
+     - 256
+   * - Lane operand queues
+     - Flops
+     - 2 x about 8 faces
+
+Slot s of the reorder buffer lives in bank s mod 4 at row s div 4, so two consecutive
+slots are always in different banks. Each bank makes one access a cycle. Lane writes
+have priority, and the drain reads only head slots whose banks are free. The banks
+have a 218 ps clock-to-output, and only the bank select and the bypass select lie
+between a bank output and the output register.
+
+The kit ships no behavioural model of ``fakeram7_64x256``, so the bench uses one of
+the project's own (``tb/fakeram7_64x256.sv``). The macro has only a typical timing
+view, so its delays carry a 10% derate at every corner, and every figure that rests
+on it is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 1.0 ns
+     - Every core flop, every clock gate and the four SRAM clock pins
+   * - ``clk_cfg``
+     - 5.0 ns
+     - The configuration side of the handshake and its reset synchronizer
+
+The clocks are asynchronous. In the ``shift`` mode both run at 10 ns and ``scan_en``
+is held high by case analysis. Every register reset is synchronous, because the ASAP7
+scan flops have no asynchronous reset. The reset synchronizers are described in
+section Reset and issue timing.
+
+Every clock-gate enable includes its domain's synchronized reset, so a synchronous
+reset reaches the registers behind a closed gate. The register file's data flops have
+no reset, and neither have other data registers whose contents are qualified by a
+valid bit.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Signal
+     - Scheme
+     - Notes
+   * - ``rst_n``
+     - reset
+     - Three stages on ``clk``
+   * - ``rst_cfg_n``
+     - reset
+     - Three stages on ``clk_cfg`` and three on ``clk``
+   * - Configuration request
+     - synchronizer
+     - Registered on ``clk_cfg``, two stages on ``clk``
+   * - Configuration acknowledge
+     - synchronizer
+     - Registered on ``clk``, two stages on ``clk_cfg``
+   * - Request fields
+     - qualified
+     - Held by the ``clk_cfg`` request register, captured by the core after the
+       synchronized request rises
+   * - Read data
+     - qualified
+     - Held by the core while its acknowledge is high, loaded into ``cfg_rdata`` after
+       the synchronized acknowledge rises
+
+Paths between the clocks are bounded by a maximum delay of 1.0 ns without clock
+latency, and hold is not checked across them. The request fields are stable for a
+whole ``clk_cfg`` period before the request register rises, and for at least two
+``clk`` periods more before the core captures them, so the bound leaves margin.
+
+Scan and clock gating
+---------------------
+
+The block has full scan with eight chains: seven on ``clk``, balanced by length, and
+one on ``clk_cfg``, so that no chain crosses a clock. The flow swaps every flop for an
+``SDFH`` scan flop after synthesis and stitches the chains by placement. Each
+synchronizer keeps its stages in order on a chain, and no chain ends on a first stage.
+The scan ports are declared in the RTL, ``scan_out`` tied low until stitching.
+
+Clock gates are ASAP7 integrated clock gates behind ``pmx_clock_gate``, with the test
+enable on ``scan_en``. They gate each register-file entry, each setup stage group, each
+lane stage and the output registers.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long in x, with data flowing from west to east. The
+core is sized so that the standard cells after the scan-flop swap and the four macros
+fill 48% of it at the floorplan. The planning estimate was about 7,000 um\ :sup:`2` of
+cells and 6,224 um\ :sup:`2` of macros, which gives a core of about 27,550 um\ :sup:`2`,
+or 210 x 131 um. The synthesized netlist replaces this estimate (see the runs).
+
+The link input sits against the west edge. The register file sits in the west half
+between its readers: setup to its north and west, lane 0 to its north-east and lane 1
+to its south-east, with dispatch between the lanes. The four banks form a 2 x 2 group
+at the east end. The western pair is mirrored so that all four pin edges face a
+vertical channel of at least 20 um in the middle of the group, which holds the write
+data, the bank select and the drain control. The output registers sit between the
+group and the east edge. The banks are flush with the north and south core edges, so
+no row beside them is shorter than a tap pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Pins
+   * - West
+     - ``vl_*`` and ``fl_*``
+   * - East
+     - ``pr_*``
+   * - South
+     - ``cfg_*``, ``scan_*``, ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps
+that carry the block's supply pins, where the chip's M8 and M9 grid lands. M5 straps
+cross every bank to reach its M4 supply pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Value
+     - Measured by
+   * - Core clock setup at SS (0.63 V, 100 C), hold at every corner
+     - 1.0 ns
+     - ``signoff`` timing
+   * - Configuration clock
+     - 5.0 ns
+     - ``signoff`` timing
+   * - Scan shift, both clocks
+     - 10 ns
+     - ``signoff`` timing, mode ``shift``
+   * - Uncertainty
+     - 30 ps setup, 10 ps hold
+     - ``signoff`` sdc
+   * - Vertex and face links
+     - 400 ps each way
+     - ``signoff`` sdc
+   * - Primitive link
+     - 450 ps each way
+     - ``signoff`` sdc
+   * - Configuration port
+     - 2.0 ns each way on ``clk_cfg``
+     - ``signoff`` sdc
+   * - Clock insertion delay, skew
+     - 350 ps, 80 ps
+     - Project script on the routed design
+   * - Latency
+     - 28 cycles
+     - Bench figure
+   * - Throughput
+     - 500 faces and 1,500 line or point primitives per 1,000 cycles
+     - Bench figures
+   * - Size
+     - About 50,000 placed cells
+     - Project script
+   * - SLVT share
+     - At most 32% of cells
+     - Project script
+   * - Starting utilization
+     - 48%
+     - Project script
+   * - Static IR drop
+     - 3% per rail, 1.5 mW per SRAM
+     - ``signoff`` ir
+
 Face setup arithmetic
 ---------------------
 
