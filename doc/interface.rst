@@ -487,8 +487,8 @@ clockwise faces are. A face of zero area is front-facing. ``CULL`` bit 0 culls
 back-facing faces and bit 1 front-facing ones. ``MODE_FRONT`` and ``MODE_BACK`` give
 the polygon mode for each facing: 0 fill, 1 line, 2 point; 3 acts as fill.
 
-``CREDIT_LIMIT`` accepts 1 to 256 in bits 8:0, and bits 31:9 of the write data are
-ignored. A write of 0 or of more than 256 to bits 8:0 leaves the limit
+``CREDIT_LIMIT`` accepts 1 to 256. A write whose data, read as a 32-bit unsigned
+number, is 0 or more than 256 leaves the limit
 unchanged, sets ``ERROR.CREDIT_LIMIT`` and is acknowledged. A limit of zero would let
 the reorder buffer fill with nothing draining, and a later write would then wait for
 ever for the faces in the skid buffer.

@@ -105,9 +105,8 @@ def apply_writes(writes, config=None, errors=0):
         if name == "ERROR":
             errors &= ~data
         elif name == "CREDIT_LIMIT":
-            limit = data & FIELD_MASK[name]
-            if 1 <= limit <= 256:
-                config[name] = limit
+            if 1 <= data <= 256:
+                config[name] = data
             else:
                 errors |= ERROR_CREDIT_LIMIT
         elif name in FIELD_MASK:
