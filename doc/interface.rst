@@ -548,7 +548,7 @@ low. Registers and traffic are not affected.
 Latency and throughput
 ----------------------
 
-Without contention, the first primitive of a face leaves at most 28 cycles after the
-face is accepted. The block accepts one face every two cycles in every mode, and in
+Without contention, the first primitive of a face is sampled on ``pr_valid`` at most
+28 cycles after the edge at which the face is accepted. The block accepts one face every two cycles in every mode, and in
 line or point mode with every edge flagged it sustains 1.5 primitives a cycle, as long
 as credits return at once.

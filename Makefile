@@ -1,0 +1,72 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/pmx/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/pmx/$(FLOW_VARIANT)
+
+# the platform's config.mk overwrites DONT_USE_CELLS, so the list goes on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# stage keys
+# ORFS compares file dates, which a fresh checkout resets, so each stage is keyed on a hash of its
+# inputs' content and of the command-line settings, and the upstream key is part of every later key
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell flow/design_files.py design.json))
+SYNTH_INPUTS := design.json flow/design_files.py flow/config.mk flow/pmx_func.sdc $(VERILOG_FILES)
+FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl
+
+key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
+SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(MAKEOVERRIDES)
+SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+
+SYNTH_STAMP := $(RESULTS)/synth.$(SYNTH_KEY).stamp
+FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(FLOORPLAN_KEY).stamp
+PLACE_STAMP := $(RESULTS)/place.$(PLACE_KEY).stamp
+
+.PHONY: synth floorplan place flow-ci clean-flow
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	rm -f $(RESULTS)/synth.*.stamp $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -f $(RESULTS)/floorplan.*.stamp
+	$(ORFS) do-floorplan
+	touch $@
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(RESULTS)/place.*.stamp
+	$(ORFS) do-place
+	touch $@
+
+# checks on the placed design
+flow-ci: place
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_place.tcl \
+		-metrics /dev/null 2>&1 | tee $(LOGS)/check_place.log
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+clean-flow:
+	rm -rf $(WORK_HOME)/results/asap7/pmx/$(FLOW_VARIANT) $(REPORTS) $(LOGS) \
+		$(WORK_HOME)/objects/asap7/pmx/$(FLOW_VARIANT)

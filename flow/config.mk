@@ -1,0 +1,72 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = pmx
+export DESIGN_NICKNAME = pmx
+export PLATFORM = asap7
+
+# design
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(FLOW_DIR)/pmx_func.sdc
+export PMX_SDC_FILE = $(SDC_FILE)
+
+# sram banks
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# corners
+# synthesis maps at the slow corner, where the 1 GHz paths are closed
+export CORNER = WC
+# placement and repair see both corners, with the bank's single typical view in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# synthesis
+# LVT first gives the flops and the clock tree, SLVT is left to the critical paths
+export ASAP7_USE_VT = LVT RVT SLVT
+# the stock FAx1/HAxp5 adder map is slow at 1 GHz, so adders go through the generic map
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# standard cells after the scan swap plus the four banks fill 48% of the core
+export CORE_UTILIZATION = 48
+# height over width for a 1.6:1 core, long in x
+export CORE_ASPECT_RATIO = 0.625
+# room for the pins and the die seal outside the rows
+export CORE_MARGIN = 2
+# rows end 2 um from each bank, which keeps cells clear of the pin edge and the rails' vias
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# the channel between the bank pairs, edge to edge, leaves rows of 28 um beside the banks
+export PMX_CHANNEL_WIDTH = 32
+# the output registers get the strip east of the banks, with rows of 28 um
+export PMX_EAST_STRIP = 30
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# routing
+# signals stay on M2 to M7, M8 and M9 belong to the chip's grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# leaves headroom for repair buffers, the clock tree and hold buffers at the bank inputs
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# timing repair
+# 20 ps of hold margin covers the spread between the flow's multi-corner view and one-corner sign-off
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
