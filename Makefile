@@ -70,3 +70,36 @@ flow-ci: place
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/pmx/$(FLOW_VARIANT) $(REPORTS) $(LOGS) \
 		$(WORK_HOME)/objects/asap7/pmx/$(FLOW_VARIANT)
+
+# verification
+.PHONY: ci bench xcheck xcheck-bad model cases early
+
+RTL_FILES := $(shell flow/design_files.py design.json)
+XCHECK_FILES := $(RTL_FILES) tb/fakeram7_64x256.sv tb/cells/ICGx2_ASAP7_75t_R.sv tb/pmx_xcheck_tb.sv
+
+bench:
+	signoff run signoff/pmx.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+$(CURDIR)/build/xcheck/xcheck.vvp: $(XCHECK_FILES)
+	mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ $(XCHECK_FILES)
+
+# no control output may be unknown after reset; xcheck-bad skips the reset and must fail
+xcheck: $(CURDIR)/build/xcheck/xcheck.vvp
+	vvp -n $< | tee build/xcheck/xcheck.log
+	grep -q '^XCHECK PASS' build/xcheck/xcheck.log
+
+xcheck-bad: $(CURDIR)/build/xcheck/xcheck.vvp
+	vvp -n $< +skip_reset | tee build/xcheck/xcheck_bad.log
+	grep -q '^XCHECK FAIL' build/xcheck/xcheck_bad.log
+
+model:
+	murphi/run
+
+cases:
+	python3 model/make_cases.py
+
+early: place
+	signoff run signoff/pmx.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+ci: bench xcheck xcheck-bad flow-ci early

@@ -177,17 +177,17 @@ module pmx_lane #(
       slot_b <= command_slot_b;
     end
 
-    assign entry_tag[e] = tag;
-    assign entry_provoking[e] = provoking;
-    assign entry_first[e] = first;
-    assign entry_second[e] = second;
-    assign entry_kind[e] = kind;
-    assign entry_back[e] = back;
-    assign entry_has_a[e] = has_a;
-    assign entry_has_b[e] = has_b;
-    assign entry_id_high[e] = id_high;
-    assign entry_slot_a[e] = slot_a;
-    assign entry_slot_b[e] = slot_b;
+    always_comb entry_tag[e] = tag;
+    always_comb entry_provoking[e] = provoking;
+    always_comb entry_first[e] = first;
+    always_comb entry_second[e] = second;
+    always_comb entry_kind[e] = kind;
+    always_comb entry_back[e] = back;
+    always_comb entry_has_a[e] = has_a;
+    always_comb entry_has_b[e] = has_b;
+    always_comb entry_id_high[e] = id_high;
+    always_comb entry_slot_a[e] = slot_a;
+    always_comb entry_slot_b[e] = slot_b;
   end
 
   // third operand, one cycle after the others
@@ -224,11 +224,11 @@ module pmx_lane #(
         third <= operand_third;
       end
 
-      assign entry_third[e] = third;
+      always_comb entry_third[e] = third;
     end
   end else begin : g_no_third
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-      assign entry_third[e] = 80'd0;
+      always_comb entry_third[e] = 80'd0;
     end
   end
 

@@ -48,11 +48,11 @@ module pmx_xcheck_tb;
 
     for (int cycle = 0; cycle < 50; cycle++) begin
       @(negedge clk);
-      if ($isunknown({vl_ready, fl_ready, pr_valid})) begin
+      if ((^{vl_ready, fl_ready, pr_valid}) === 1'bx) begin
         $display("XCHECK unknown link control at cycle %0d: vl_ready=%b fl_ready=%b pr_valid=%b", cycle, vl_ready, fl_ready, pr_valid);
         failures++;
       end
-      if ($isunknown({cfg_ack, scan_out})) begin
+      if ((^{cfg_ack, scan_out}) === 1'bx) begin
         $display("XCHECK unknown cfg_ack or scan_out at cycle %0d: cfg_ack=%b scan_out=%b", cycle, cfg_ack, scan_out);
         failures++;
       end

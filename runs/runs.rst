@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one flow run of the full design. Slack is at the slow corner (SS, 0.63 V,
+100 C) with estimated placement parasitics, scan flops, 5% derates and 30 ps of setup
+uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 12 10 8 8 10 12
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+   * - place-1
+     - a93ccce
+     - placement
+     - -255.6
+     - -72.6
+     - -0.7
+     - not run
+     - not run
+     - 14,952 (synthesis)
+     - 76,158
