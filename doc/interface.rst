@@ -256,7 +256,7 @@ Vertex register file and the link contract
 ------------------------------------------
 
 A beat writes up to two vertices into the vertex register file, which has
-``VRF_ENTRIES`` slots (16 in this release). A face reads three slots. The producer keeps
+``VRF_ENTRIES`` slots (12 in this release). A face reads three slots. The producer keeps
 to this contract:
 
 * It presents a face only after every vertex beat that the face references has been
@@ -422,7 +422,7 @@ acknowledged.
    * - 0x00
      - ``ID``
      - RO
-     - 0x504D1001
+     - 0x504D0C01
      - 31:16 0x504D, 15:8 ``VRF_ENTRIES``, 7:0 revision 1
    * - 0x01
      - ``RASTER``

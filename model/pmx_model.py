@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-VRF_ENTRIES = 16
+VRF_ENTRIES = 12
 
 MASK24 = (1 << 24) - 1
 COORD_MIN = -(1 << 23)
@@ -444,7 +444,7 @@ def simulate(items, config, errors=0):
                     result.errors |= ERROR_VERTEX_SLOT
                 else:
                     slots[slot] = as_vertex(item.vertices[i])
-            # a shared slot of 16 or more stores nothing, so it sets only VERTEX_SLOT
+            # a shared slot of VRF_ENTRIES or more stores nothing, so it sets only VERTEX_SLOT
             if len(written) == 2 and item.slots[0] == item.slots[1] and item.slots[0] < VRF_ENTRIES:
                 result.errors |= ERROR_BEAT_SAME_SLOT
             continue

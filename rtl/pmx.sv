@@ -1,5 +1,5 @@
 module pmx #(
-  parameter int VRF_ENTRIES = 16
+  parameter int VRF_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -342,7 +342,6 @@ module pmx #(
     .core_reset             (core_reset),
     .cfg_reset              (cfg_reset),
     .cfg_reset_core         (cfg_reset_core),
-    .scan_en                (scan_en),
     .cfg_req                (cfg_req),
     .cfg_write              (cfg_write),
     .cfg_addr               (cfg_addr),

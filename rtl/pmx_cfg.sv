@@ -1,12 +1,11 @@
 module pmx_cfg #(
-  parameter int VRF_ENTRIES = 16
+  parameter int VRF_ENTRIES = 12
 ) (
   input  logic        clk,
   input  logic        clk_cfg,
   input  logic        core_reset,
   input  logic        cfg_reset,
   input  logic        cfg_reset_core,
-  input  logic        scan_en,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -119,22 +118,16 @@ module pmx_cfg #(
   assign request_rise = request_synced && !request_seen;
 
   // access fields
-  logic        access_clk;
   logic        access_write;
   logic [5:0]  access_addr;
   logic [31:0] access_wdata;
 
-  pmx_clock_gate u_access_gate (
-    .clk         (clk),
-    .enable      (request_rise),
-    .test_enable (scan_en),
-    .gated_clk   (access_clk)
-  );
-
-  always_ff @(posedge access_clk) begin
-    access_write <= write_cfg;
-    access_addr <= addr_cfg;
-    access_wdata <= wdata_cfg;
+  always_ff @(posedge clk) begin
+    if (request_rise) begin
+      access_write <= write_cfg;
+      access_addr <= addr_cfg;
+      access_wdata <= wdata_cfg;
+    end
   end
 
   // drain wait
@@ -204,7 +197,6 @@ module pmx_cfg #(
   logic limit_valid;
   logic limit_write;
   logic limit_error;
-  logic settings_write;
   logic error_write;
 
   assign write_done = access_done && access_write;
@@ -212,19 +204,9 @@ module pmx_cfg #(
   assign limit_write = write_done && access_addr == ADDR_CREDIT_LIMIT && limit_valid;
   assign limit_error = write_done && access_addr == ADDR_CREDIT_LIMIT && !limit_valid;
   assign error_write = write_done && access_addr == ADDR_ERROR;
-  assign settings_write = write_done && access_addr >= ADDR_RASTER && access_addr <= ADDR_CREDIT_LIMIT;
 
   // settings registers
-  logic settings_clk;
-
-  pmx_clock_gate u_settings_gate (
-    .clk         (clk),
-    .enable      (core_reset || settings_write),
-    .test_enable (scan_en),
-    .gated_clk   (settings_clk)
-  );
-
-  always_ff @(posedge settings_clk) begin
+  always_ff @(posedge clk) begin
     if (core_reset) begin
       config_raster <= '0;
       config_snap_bits <= 3'd4;
@@ -316,17 +298,10 @@ module pmx_cfg #(
 
   // read_hold has no reset. it is loaded with every acknowledge and only
   // sampled on clk_cfg while core_ack is high.
-  logic read_clk;
-
-  pmx_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (access_done),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_hold <= access_write ? 32'd0 : read_data;
+  always_ff @(posedge clk) begin
+    if (access_done) begin
+      read_hold <= access_write ? 32'd0 : read_data;
+    end
   end
 
 endmodule

@@ -67,14 +67,41 @@ module pmx_dispatch (
 
   assign decision_count = {1'b0, decision_mask[0]} + {1'b0, decision_mask[1]} + {1'b0, decision_mask[2]};
 
+  // the decoded decision is registered before the slot arithmetic, so that the
+  // decision wires from setup end in flops
+  logic       allocate_valid;
+  logic [3:0] allocate_id;
+  logic [1:0] allocate_kind;
+  logic [2:0] allocate_mask;
+  logic [1:0] allocate_count;
+  logic       allocate_back;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      allocate_valid <= 1'b0;
+    end else begin
+      allocate_valid <= decision_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_valid) begin
+      allocate_id <= decision_id;
+      allocate_kind <= decision_kind;
+      allocate_mask <= decision_mask;
+      allocate_count <= decision_count;
+      allocate_back <= decision_back;
+    end
+  end
+
   // slot allocation in API order
   logic [7:0] tail;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tail <= '0;
-    end else if (decision_valid) begin
-      tail <= tail + {6'd0, decision_count};
+    end else if (allocate_valid) begin
+      tail <= tail + {6'd0, allocate_count};
     end
   end
 
@@ -82,16 +109,16 @@ module pmx_dispatch (
     if (core_reset) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= decision_valid;
+      command_valid <= allocate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decision_valid) begin
-      command_id <= decision_id;
-      command_kind <= decision_kind;
-      command_mask <= decision_mask;
-      command_back <= decision_back;
+    if (allocate_valid) begin
+      command_id <= allocate_id;
+      command_kind <= allocate_kind;
+      command_mask <= allocate_mask;
+      command_back <= allocate_back;
       command_slot <= tail;
     end
   end
@@ -103,8 +130,8 @@ module pmx_dispatch (
   logic [9:0]  committed_next;
   logic [1:0]  allocated;
 
-  assign allocated = decision_valid ? decision_count : 2'd0;
-  assign undecided_next = undecided + {2'd0, issue_valid} - {2'd0, decision_valid};
+  assign allocated = allocate_valid ? allocate_count : 2'd0;
+  assign undecided_next = undecided + {2'd0, issue_valid} - {2'd0, allocate_valid};
   assign occupancy_next = rob_occupancy + {7'd0, allocated} - {7'd0, prims_sent};
   assign committed_next = {1'b0, occupancy_next} + {6'd0, undecided_next, 1'b0} + {7'd0, undecided_next};
 
@@ -125,7 +152,7 @@ module pmx_dispatch (
   logic [3:0] backend_faces_next;
   logic       face_dropped;
 
-  assign face_dropped = decision_valid && decision_mask == 3'b000;
+  assign face_dropped = allocate_valid && allocate_mask == 3'b000;
   assign backend_faces_next = backend_faces + {3'd0, issue_valid} - {3'd0, face_dropped} - {3'd0, face_done};
 
   always_ff @(posedge clk) begin

@@ -47,16 +47,50 @@ module pmx_lane #(
   localparam logic [1:0] KIND_POINT = 2'd2;
   localparam logic HAS_THIRD = LANE == 0;
 
-  function automatic logic [23:0] biased_depth(input logic [23:0] depth, input logic [24:0] bias);
-    logic [25:0] sum;
-    sum = {2'b00, depth} + {bias[24], bias};
-    if (sum[25]) begin
-      biased_depth = 24'h000000;
-    end else if (sum[24]) begin
-      biased_depth = 24'hffffff;
+  // the carry of depth plus the low 24 bias bits, with the bias sign, gives the range:
+  // a negative bias without a carry is below zero, a positive one with a carry is above
+  // the maximum. the clamp waits for the next stage.
+  function automatic logic [24:0] depth_sum(input logic [23:0] depth, input logic [23:0] bias_low);
+    depth_sum = {1'b0, depth} + {1'b0, bias_low};
+  endfunction
+
+  function automatic logic [23:0] depth_clamp(input logic [24:0] sum, input logic negative);
+    if (negative && !sum[24]) begin
+      depth_clamp = 24'h000000;
+    end else if (!negative && sum[24]) begin
+      depth_clamp = 24'hffffff;
     end else begin
-      biased_depth = sum[23:0];
+      depth_clamp = sum[23:0];
     end
+  endfunction
+
+  // abs(dy) > abs(dx) holds when (dx + dy) and (dx - dy) are nonzero with opposite signs.
+  // the four signs come from separate sums, each needing only a carry chain, so that
+  // no sum is tested for zero.
+  function automatic logic [3:0] edge_signs(input logic [47:0] a, input logic [47:0] b);
+    logic [25:0] xa;
+    logic [25:0] ya;
+    logic [25:0] xb;
+    logic [25:0] yb;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [25:0] sum_negative;
+    logic [25:0] sum_positive;
+    logic [25:0] difference_negative;
+    logic [25:0] difference_positive;
+    /* verilator lint_on UNUSEDSIGNAL */
+    xa = {{2{a[23]}}, a[23:0]};
+    ya = {{2{a[47]}}, a[47:24]};
+    xb = {{2{b[23]}}, b[23:0]};
+    yb = {{2{b[47]}}, b[47:24]};
+    sum_negative = xb - xa + yb - ya;
+    sum_positive = xa - xb + ya - yb;
+    difference_negative = xb - xa - yb + ya;
+    difference_positive = xa - xb - ya + yb;
+    edge_signs = {sum_negative[25], sum_positive[25], difference_negative[25], difference_positive[25]};
+  endfunction
+
+  function automatic logic x_major(input logic [3:0] signs);
+    x_major = !((signs[2] && signs[1]) || (signs[3] && signs[0]));
   endfunction
 
   function automatic logic [23:0] offset_coordinate(input logic [23:0] coordinate, input logic [14:0] offset, input logic subtract);
@@ -252,6 +286,59 @@ module pmx_lane #(
     end
   end
 
+  // pick stage, the queue entry of the biased face
+  logic        pick_clk;
+  logic        pick_valid;
+  logic [24:0] pick_bias;
+  logic [11:0] pick_tag;
+  logic [1:0]  pick_provoking;
+  logic [1:0]  pick_kind;
+  logic        pick_back;
+  logic        pick_has_a;
+  logic        pick_has_b;
+  logic [7:0]  pick_slot_a;
+  logic [7:0]  pick_slot_b;
+  logic [79:0] pick_first;
+  logic [71:0] pick_second;
+  logic [79:0] pick_third;
+
+  pmx_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (core_reset || bias_hit),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_bias <= bias_value;
+    pick_tag <= entry_tag[bias_index];
+    pick_provoking <= entry_provoking[bias_index];
+    pick_kind <= entry_kind[bias_index];
+    pick_back <= entry_back[bias_index];
+    pick_has_a <= entry_has_a[bias_index];
+    pick_has_b <= entry_has_b[bias_index];
+    pick_slot_a <= entry_slot_a[bias_index];
+    pick_slot_b <= entry_slot_b[bias_index];
+    pick_first <= entry_first[bias_index];
+    pick_second <= entry_second[bias_index];
+    pick_third <= entry_third[bias_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= bias_hit;
+    end
+  end
+
+  // edge of primitive a, v0 to v1 (v1 to v2 in lane 1), and of primitive b, v2 to v0
+  logic [3:0] signs_a;
+  logic [3:0] signs_b;
+
+  assign signs_a = edge_signs(pick_first[47:0], pick_second[47:0]);
+  assign signs_b = HAS_THIRD ? edge_signs(pick_third[47:0], pick_first[47:0]) : 4'd0;
+
   // stage 1, face operands with biased depths
   logic        stage1_clk;
   logic        stage1_first;
@@ -264,40 +351,54 @@ module pmx_lane #(
   logic        stage1_has_b;
   logic [7:0]  stage1_slot_a;
   logic [7:0]  stage1_slot_b;
+  logic [3:0]  stage1_signs_a;
+  logic [3:0]  stage1_signs_b;
+  logic        stage1_bias_negative;
   logic [47:0] stage1_first_xy;
-  logic [23:0] stage1_first_z;
+  logic [24:0] stage1_first_sum;
   logic [7:0]  stage1_first_size;
   logic [47:0] stage1_second_xy;
-  logic [23:0] stage1_second_z;
+  logic [24:0] stage1_second_sum;
   logic [47:0] stage1_third_xy;
-  logic [23:0] stage1_third_z;
+  logic [24:0] stage1_third_sum;
   logic [7:0]  stage1_third_size;
 
   pmx_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (core_reset || bias_hit),
+    .enable      (core_reset || pick_valid),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_tag <= entry_tag[bias_index];
-    stage1_provoking <= entry_provoking[bias_index];
-    stage1_kind <= entry_kind[bias_index];
-    stage1_back <= entry_back[bias_index];
-    stage1_has_a <= entry_has_a[bias_index];
-    stage1_has_b <= entry_has_b[bias_index];
-    stage1_slot_a <= entry_slot_a[bias_index];
-    stage1_slot_b <= entry_slot_b[bias_index];
-    stage1_first_xy <= entry_first[bias_index][47:0];
-    stage1_first_z <= biased_depth(entry_first[bias_index][71:48], bias_value);
-    stage1_first_size <= entry_first[bias_index][79:72];
-    stage1_second_xy <= entry_second[bias_index][47:0];
-    stage1_second_z <= biased_depth(entry_second[bias_index][71:48], bias_value);
-    stage1_third_xy <= entry_third[bias_index][47:0];
-    stage1_third_z <= biased_depth(entry_third[bias_index][71:48], bias_value);
-    stage1_third_size <= entry_third[bias_index][79:72];
+    stage1_tag <= pick_tag;
+    stage1_provoking <= pick_provoking;
+    stage1_kind <= pick_kind;
+    stage1_back <= pick_back;
+    stage1_has_a <= pick_has_a;
+    stage1_has_b <= pick_has_b;
+    stage1_slot_a <= pick_slot_a;
+    stage1_slot_b <= pick_slot_b;
+    stage1_signs_a <= signs_a;
+    stage1_signs_b <= signs_b;
+    stage1_bias_negative <= pick_bias[24];
+    stage1_first_xy <= pick_first[47:0];
+    stage1_first_sum <= depth_sum(pick_first[71:48], pick_bias[23:0]);
+    stage1_first_size <= pick_first[79:72];
+    stage1_second_xy <= pick_second[47:0];
+    stage1_second_sum <= depth_sum(pick_second[71:48], pick_bias[23:0]);
+    stage1_third_xy <= pick_third[47:0];
+    stage1_third_sum <= depth_sum(pick_third[71:48], pick_bias[23:0]);
+    stage1_third_size <= pick_third[79:72];
   end
+
+  logic [23:0] stage1_first_z;
+  logic [23:0] stage1_second_z;
+  logic [23:0] stage1_third_z;
+
+  assign stage1_first_z = depth_clamp(stage1_first_sum, stage1_bias_negative);
+  assign stage1_second_z = depth_clamp(stage1_second_sum, stage1_bias_negative);
+  assign stage1_third_z = depth_clamp(stage1_third_sum, stage1_bias_negative);
 
   // lane 0 holds a face for a second cycle when it emits both primitives
   always_ff @(posedge clk) begin
@@ -305,7 +406,7 @@ module pmx_lane #(
       stage1_first <= 1'b0;
       stage1_second <= 1'b0;
     end else begin
-      stage1_first <= bias_hit;
+      stage1_first <= pick_valid;
       stage1_second <= HAS_THIRD && stage1_first && stage1_has_a && stage1_has_b;
     end
   end
@@ -325,9 +426,7 @@ module pmx_lane #(
   logic [7:0]  a_size;
   logic [47:0] b_xy;
   logic [23:0] b_z;
-  logic [25:0] delta_sum;
-  logic [25:0] delta_difference;
-  logic        x_major;
+  logic        x_major_edge;
   logic [14:0] line_half;
   logic [14:0] point_half;
   logic [14:0] half_x;
@@ -355,16 +454,12 @@ module pmx_lane #(
   assign b_xy = use_b ? stage1_first_xy : stage1_second_xy;
   assign b_z = use_b ? stage1_first_z : stage1_second_z;
 
-  // abs(dx) >= abs(dy) holds when (dx + dy) and (dx - dy) do not have opposite signs,
-  // which avoids forming both magnitudes
-  assign delta_sum = {{2{b_xy[23]}}, b_xy[23:0]} - {{2{a_xy[23]}}, a_xy[23:0]} + {{2{b_xy[47]}}, b_xy[47:24]} - {{2{a_xy[47]}}, a_xy[47:24]};
-  assign delta_difference = {{2{b_xy[23]}}, b_xy[23:0]} - {{2{a_xy[23]}}, a_xy[23:0]} - {{2{b_xy[47]}}, b_xy[47:24]} + {{2{a_xy[47]}}, a_xy[47:24]};
-  assign x_major = delta_sum == 26'd0 || delta_difference == 26'd0 || delta_sum[25] == delta_difference[25];
+  assign x_major_edge = x_major(use_b ? stage1_signs_b : stage1_signs_a);
 
   assign line_half = config_line_width[15:1];
   assign point_half = {2'b00, a_size, 5'b00000};
-  assign half_x = is_point ? point_half : (x_major ? 15'd0 : line_half);
-  assign half_y = is_point ? point_half : (x_major ? line_half : 15'd0);
+  assign half_x = is_point ? point_half : (x_major_edge ? 15'd0 : line_half);
+  assign half_y = is_point ? point_half : (x_major_edge ? line_half : 15'd0);
 
   assign header = {stage1_tag, primitive_index, stage1_kind};
   assign triangle_fields = {stage1_third_z, stage1_third_xy, stage1_second_z, stage1_second_xy, stage1_first_z, stage1_first_xy, 21'd0, stage1_provoking, stage1_back};

@@ -1,5 +1,5 @@
 module pmx_link_in #(
-  parameter int VRF_ENTRIES = 16
+  parameter int VRF_ENTRIES = 12
 ) (
   input  logic                   clk,
   input  logic                   core_reset,

@@ -32,12 +32,15 @@ module pmx_rob (
   logic       credit_surplus;
   logic [1:0] credit_accepted;
   logic [8:0] outstanding_next;
+  logic       outstanding_zero;
+  logic       outstanding_one;
   logic [9:0] room_ahead;
   logic [2:0] room;
   logic [8:0] limit_before;
-  logic       limit_changed;
+  logic       limit_changing;
   logic [1:0] send_room;
   logic [1:0] read_limit;
+  logic [1:0] send_allowed;
   logic [1:0] send_count;
   logic [1:0] send_total;
 
@@ -46,28 +49,35 @@ module pmx_rob (
       credit_returned <= 2'b00;
       sent_before <= 2'd0;
       outstanding <= '0;
+      outstanding_zero <= 1'b1;
+      outstanding_one <= 1'b0;
       error_credit_underflow <= 1'b0;
     end else begin
       credit_returned <= port_reset ? 2'b00 : pr_credit;
       sent_before <= prims_sent;
       outstanding <= outstanding_next;
+      outstanding_zero <= outstanding_next == 9'd0;
+      outstanding_one <= outstanding_next == 9'd1;
       error_credit_underflow <= credit_surplus;
     end
   end
 
   assign credit_count = {1'b0, credit_returned[0]} + {1'b0, credit_returned[1]};
-  assign credit_surplus = {7'd0, credit_count} > outstanding;
+  // the surplus test needs only whether the count is 0 or 1, kept in flops
+  assign credit_surplus = (outstanding_zero && credit_count != 2'd0) || (outstanding_one && credit_count == 2'd2);
   assign credit_accepted = credit_surplus ? outstanding[1:0] : credit_count;
   assign outstanding_next = outstanding + {7'd0, sent_before} - {7'd0, credit_accepted};
 
   // the room is formed a cycle ahead from registered counts and the registered limit,
   // and leaves out the credits of its own cycle. the cycle in which the limit changes and
   // the one after it send nothing, so that a lower limit holds from the next cycle's sends.
+  // the room takes the sends allowed before the limit check, which can only be more
+  // than those made, so the far limit register stays off the room arithmetic.
   logic [9:0] room_base;
   logic [9:0] room_change;
 
   assign room_base = {1'b0, limit_before} - {1'b0, outstanding} - {8'd0, sent_before} - {8'd0, prims_sent};
-  assign room_change = {8'd0, credit_accepted} - {8'd0, send_count};
+  assign room_change = {8'd0, credit_accepted} - {8'd0, send_allowed};
   assign room_ahead = room_base + room_change;
 
   always_ff @(posedge clk) begin
@@ -96,11 +106,11 @@ module pmx_rob (
     end
   end
 
-  assign limit_changed = config_credit_limit != limit_before || limit_settling;
+  assign limit_changing = config_credit_limit != limit_before;
 
   // send_room bounds the sends of the next cycle, read_limit those of the cycle after
   always_comb begin
-    if (limit_changed) begin
+    if (limit_settling) begin
       send_room = 2'd0;
       read_limit = 2'd0;
     end else begin
@@ -118,10 +128,11 @@ module pmx_rob (
   // send stage: the output registers take the slots read in the previous cycle
   logic send_cancel;
 
-  assign send_count = send_total > send_room ? send_room : send_total;
+  assign send_allowed = send_total > send_room ? send_room : send_total;
+  assign send_count = limit_changing ? 2'd0 : send_allowed;
 
   // a lower credit limit can stop slots that are already read; they are read again
-  assign send_cancel = send_count != send_total;
+  assign send_cancel = send_allowed != send_total;
 
   // read stage
   // lanes write slots in slot order, so the written slots are those below written_tail.
@@ -129,6 +140,7 @@ module pmx_rob (
   // bypass the read pointer runs up to two slots ahead of written_tail, and those slots
   // are not read from the banks.
   logic [8:0]       written_tail;
+  logic [8:0]       written_tail_next;
   logic [8:0]       written_tail_second;
   logic [8:0]       written_tail_third;
   logic [8:0]       head;
@@ -165,9 +177,6 @@ module pmx_rob (
     end
   end
 
-  assign written_tail_second = written_tail + 9'd1;
-  assign written_tail_third = written_tail + 9'd2;
-
   assign fetch_first = read_pointer != written_tail && read_pointer != written_tail_second && read_pointer != written_tail_third && !bank_written[read_pointer[1:0]];
   assign fetch_second = fetch_first && second_pointer != written_tail && !bank_written[second_pointer[1:0]];
 
@@ -183,13 +192,19 @@ module pmx_rob (
   assign first_source = fetch_first ? {2'b00, 4'b0001 << read_pointer[1:0]} : {bypass_first, 4'b0000};
   assign second_source = fetch_second ? {2'b00, 4'b0001 << second_pointer[1:0]} : {bypass_second, 4'b0000};
 
+  assign written_tail_next = written_tail + {8'd0, write_valid[0]} + {8'd0, write_valid[1]};
+
   // pointer update
   assign third_pointer = read_pointer + 9'd2;
   assign fourth_pointer = read_pointer + 9'd3;
-  assign restart_pointer = head + {7'd0, send_count};
+  assign restart_pointer = head + {7'd0, send_allowed};
 
+  // a limit change cancels every read slot, as the last select
   always_comb begin
-    if (send_cancel) begin
+    if (limit_changing) begin
+      read_pointer_next = head;
+      second_pointer_next = head + 9'd1;
+    end else if (send_cancel) begin
       read_pointer_next = restart_pointer;
       second_pointer_next = restart_pointer + 9'd1;
     end else if (take_second) begin
@@ -211,13 +226,17 @@ module pmx_rob (
     if (core_reset) begin
       send_total <= 2'd0;
       written_tail <= '0;
+      written_tail_second <= 9'd1;
+      written_tail_third <= 9'd2;
       head <= '0;
       read_pointer <= '0;
       second_pointer <= 9'd1;
     end else begin
-      send_total <= send_cancel ? 2'd0 : read_count;
-      written_tail <= written_tail + {8'd0, write_valid[0]} + {8'd0, write_valid[1]};
-      head <= restart_pointer;
+      send_total <= send_cancel || limit_changing ? 2'd0 : read_count;
+      written_tail <= written_tail_next;
+      written_tail_second <= written_tail_next + 9'd1;
+      written_tail_third <= written_tail_next + 9'd2;
+      head <= limit_changing ? head : restart_pointer;
       read_pointer <= read_pointer_next;
       second_pointer <= second_pointer_next;
     end

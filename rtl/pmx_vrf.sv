@@ -1,5 +1,5 @@
 module pmx_vrf #(
-  parameter int VRF_ENTRIES = 16
+  parameter int VRF_ENTRIES = 12
 ) (
   input  logic                   clk,
   input  logic                   core_reset,
@@ -14,8 +14,6 @@ module pmx_vrf #(
 
   output logic [VRF_ENTRIES-1:0] written
 );
-
-  localparam int INDEX_BITS = $clog2(VRF_ENTRIES);
 
   logic [1:0][VRF_ENTRIES-1:0] write_hit;
   logic [79:0]                 entry [VRF_ENTRIES];
@@ -52,11 +50,19 @@ module pmx_vrf #(
   end
 
   // registered operands
-  // the link input never issues a slot of VRF_ENTRIES or more, so the index keeps only
-  // the bits the file needs and the unused codes are left as don't-care.
+  // a decoded and-or read maps to about two thirds of the cells of a mux tree on ASAP7
   for (genvar port = 0; port < 7; port++) begin : g_read
+    logic [79:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int e = 0; e < VRF_ENTRIES; e++) begin
+        selected |= entry[e] & {80{read_slot[port] == 5'(e)}};
+      end
+    end
+
     always_ff @(posedge clk) begin
-      read_data[port] <= entry[read_slot[port][INDEX_BITS-1:0]];
+      read_data[port] <= selected;
     end
   end
 

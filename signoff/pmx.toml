@@ -24,3 +24,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# the port budgets of the shift mode are those of the functional mode
+[[timing.port]]
+name = "vl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "fl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "pr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads: the adjacent viewport-transform neighbor drives through a BUFx4 over
+# a short wire, the cross-cluster rasterizer link through a BUFx8 repeater into a longer one
+[[timing.port]]
+name = "pr_*"
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 12
+
+[[timing.port]]
+name = "clk*"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

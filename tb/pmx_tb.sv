@@ -9,7 +9,7 @@ module pmx_tb;
   localparam int MAX_PRIMS = 16384;
   localparam int MAX_EXPECTED = 2 * MAX_PRIMS;
   localparam int MAX_CONFIG = 64;
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 12;
   localparam int CREDIT_FIFO = 1024;
   localparam int ERROR_LIMIT = 12;
   localparam int OPEN_GATE = 1 << 30;
@@ -28,7 +28,7 @@ module pmx_tb;
   localparam logic [5:0] ADDR_PRIM_COUNT = 6'h0A;
   localparam logic [5:0] ADDR_STATUS = 6'h0B;
 
-  localparam logic [31:0] ID_VALUE = 32'h504D_1001;
+  localparam logic [31:0] ID_VALUE = 32'h504D_0C01;
   localparam logic [31:0] STATUS_IDLE = 32'h0004_0000;
   localparam logic [31:0] ERROR_CREDIT_UNDERFLOW = 32'h0000_0010;
   localparam logic [31:0] ERROR_CREDIT_LIMIT = 32'h0000_0020;
@@ -63,6 +63,10 @@ module pmx_tb;
   logic cfg_write = 1'b0;
   logic [5:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
+  logic cfg_req_drive = 1'b0;
+  logic cfg_write_drive = 1'b0;
+  logic [5:0] cfg_addr_drive = '0;
+  logic [31:0] cfg_wdata_drive = '0;
   wire cfg_ack;
   wire [31:0] cfg_rdata;
   logic scan_en = 1'b0;
@@ -323,7 +327,7 @@ module pmx_tb;
         end
       end
     end
-    if (vl_write == 2'b11 && vl_slot[4:0] == vl_slot[9:5]) begin
+    if (vl_write == 2'b11 && vl_slot[4:0] == vl_slot[9:5] && int'(vl_slot[4:0]) < SLOTS) begin
       tracked_errors |= 32'h8;
     end
     if (beats_accepted == 0) begin
@@ -554,8 +558,21 @@ module pmx_tb;
     drive_credits();
   end
 
+  // configuration request drive
+  // the program sets the request mid-cycle and this process applies it at the falling edge.
+  // logic that reads a variable written from a class method is not re-evaluated in
+  // simulation, so the ports are written here.
+  always @(negedge clk_cfg) begin
+    cfg_req <= cfg_req_drive;
+    cfg_write <= cfg_write_drive;
+    cfg_addr <= cfg_addr_drive;
+    cfg_wdata <= cfg_wdata_drive;
+  end
+
   // configuration handshake
+  // outputs are sampled a quarter period after the clk_cfg edge, clear of the flops' update
   always @(posedge clk_cfg) begin
+    #(CFG_HALF_NS / 2.0);
     if (!rst_cfg_n) begin
       cfg_settle = 4;
     end else if (cfg_settle > 0) begin
@@ -817,12 +834,15 @@ module pmx_tb;
     endtask
 
     task automatic cfg_raise(logic write, logic [5:0] address, logic [31:0] data);
+      @(posedge clk_cfg);
+      #(CFG_HALF_NS / 2.0);
+      cfg_write_drive = write;
+      cfg_addr_drive = address;
+      cfg_wdata_drive = data;
+      cfg_req_drive = 1'b1;
       @(negedge clk_cfg);
-      cfg_write = write;
-      cfg_addr = address;
-      cfg_wdata = data;
-      cfg_req = 1'b1;
       cfg_raise_cycle = cycle;
+      #(CFG_HALF_NS / 2.0);
     endtask
 
     task automatic cfg_wait_ack(int timeout, output logic [31:0] data, output bit acked);
@@ -830,6 +850,7 @@ module pmx_tb;
       data = '0;
       for (int i = 0; i < timeout; i++) begin
         @(posedge clk_cfg);
+        #(CFG_HALF_NS / 2.0);
         if (cfg_ack) begin
           data = cfg_rdata;
           acked = 1'b1;
@@ -839,10 +860,13 @@ module pmx_tb;
     endtask
 
     task automatic cfg_drop();
+      @(posedge clk_cfg);
+      #(CFG_HALF_NS / 2.0);
+      cfg_req_drive = 1'b0;
       @(negedge clk_cfg);
-      cfg_req = 1'b0;
       for (int i = 0; i < 40; i++) begin
         @(posedge clk_cfg);
+        #(CFG_HALF_NS / 2.0);
         if (!cfg_ack) begin
           return;
         end
@@ -1393,7 +1417,7 @@ module pmx_tb;
       group_end($sformatf("first beat accepted within %0d cycles of the reset release", first_beat_cycle));
 
       group_begin("core reset with a pending write");
-      load_case("random_b");
+      load_case("random_a");
       apply_config(0);
       credit_mode = CREDIT_STOP;
       watch(0, 0);
@@ -1446,7 +1470,7 @@ module pmx_tb;
       @(negedge clk_cfg);
       #0.7;
       rst_cfg_n = 1'b0;
-      cfg_req = 1'b0;
+      cfg_req_drive = 1'b0;
       repeat (6) @(posedge clk_cfg);
       #0.9;
       rst_cfg_n = 1'b1;
