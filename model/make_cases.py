@@ -497,6 +497,55 @@ def case_errors():
     return builder.finish(), config, config
 
 
+# each face waits for the last beat before it, so a bench that offers one face at a time
+# has it judged while that beat's write is in flight. slots 8 and 11 stay unwritten until
+# the last two faces
+def case_write_cycle():
+    rng = random.Random(4101)
+    builder = Builder()
+
+    def vertex():
+        x, y = screen_point(rng)
+        return Vertex(x, y, rng.randrange(1 << 24), rng.randrange(64))
+
+    def beat(write, slots):
+        builder.beat(write, slots, [vertex() if (write >> i) & 1 else BLANK for i in range(2)])
+
+    # vertex 1 names the face's slot in the cycle of its write
+    beat(3, (0, 1))
+    beat(3, (2, 3))
+    builder.face((0, 1, 3), 7, 0)
+
+    # vertex 1 names the face's slot one cycle before the face is judged
+    beat(3, (4, 5))
+    beat(3, (2, 0))
+    builder.face((5, 2, 0), 7, 1)
+
+    # unwritten slot while vertex 1 writes another slot
+    beat(3, (6, 7))
+    builder.face((8, 6, 0), 7, 2)
+
+    # vertex 0 names the face's slot in the cycle of its write
+    beat(3, (9, 4))
+    builder.face((9, 4, 1), 7, 0)
+
+    # unwritten slot while vertex 0 writes another slot
+    beat(3, (1, 10))
+    builder.face((11, 10, 2), 7, 1)
+
+    # vertex 0 names the face's slot one cycle before the face is judged
+    beat(3, (8, 3))
+    beat(3, (0, 2))
+    builder.face((8, 0, 2), 7, 2)
+
+    # single vertex on port 1
+    beat(2, (0, 11))
+    builder.face((11, 8, 0), 7, 0)
+
+    config = config_writes(raster_word(mode_front=MODE_LINE, mode_back=MODE_LINE))
+    return builder.finish(), config, config
+
+
 def case_deadlock_list():
     rng = random.Random(5001)
     builder = Builder()
@@ -542,6 +591,7 @@ CASE_BUILDERS = {
     "random_b": case_random(6002, 600, RANDOM_B0, RANDOM_B1),
     "cull_strip": case_cull_strip,
     "errors": case_errors,
+    "write_cycle": case_write_cycle,
     "deadlock_list": case_deadlock_list,
     "line_long": case_long(MODE_LINE, 7001),
     "point_long": case_long(MODE_POINT, 7002),

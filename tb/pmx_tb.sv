@@ -143,6 +143,7 @@ module pmx_tb;
   int beat_shown = -1;
   int face_shown = -1;
   int face_gate = OPEN_GATE;
+  int beat_gate = OPEN_GATE;
   bit beat_force = 1'b0;
   int gap_limit = 0;
   int beat_gap_index = -1;
@@ -150,6 +151,7 @@ module pmx_tb;
   int face_gap_index = -1;
   int face_gap_left = 0;
   int face_cycle [MAX_FACES];
+  int beat_cycle [MAX_BEATS];
   int beat_first_cycle = 0;
   bit face_dropped [MAX_FACES];
   bit slot_written [SLOTS];
@@ -333,6 +335,9 @@ module pmx_tb;
     if (beats_accepted == 0) begin
       beat_first_cycle = cycle;
     end
+    if (beats_accepted < MAX_BEATS) begin
+      beat_cycle[beats_accepted] = cycle;
+    end
     beats_accepted++;
   endtask
 
@@ -455,6 +460,9 @@ module pmx_tb;
       return;
     end
     vl_valid = 1'b0;
+    if (beats_accepted >= beat_gate) begin
+      return;
+    end
     if (beat_gap_index != beats_accepted) begin
       beat_gap_index = beats_accepted;
       beat_gap_left = gap_limit > 0 && random_below(2) == 0 ? 1 + random_below(gap_limit) : 0;
@@ -757,6 +765,7 @@ module pmx_tb;
       face_gap_index = -1;
       beat_force = 1'b0;
       face_gate = gate;
+      beat_gate = OPEN_GATE;
       first_variant = variant;
       second_variant = variant;
       boundary_face = OPEN_GATE;
@@ -1059,6 +1068,49 @@ module pmx_tb;
       apply_config(variant);
       start_stream(variant);
       wait_stream_done(timeout);
+    endtask
+
+    // one face at a time, each offered with the beats it waits for after the link input has gone quiet.
+    // the face is then taken one cycle after the last of those beats and judged in the cycle of its write
+    task automatic run_paced(string name, int variant);
+      int first_beat;
+      int last_beat;
+      int start_cycle;
+      load_case(name);
+      apply_config(variant);
+      start_stream(variant, 0);
+      beat_gate = 0;
+      for (int f = 0; f < face_total; f++) begin
+        first_beat = beats_accepted;
+        last_beat = face_dep[f] - 1;
+        beat_gate = face_dep[f];
+        face_gate = f + 1;
+        start_cycle = cycle;
+        while (faces_accepted <= f) begin
+          if (cycle > start_cycle + 100) begin
+            fatal($sformatf("%s: face %0d not accepted in 100 cycles (beats %0d/%0d)", case_name, f, beats_accepted,
+                            face_dep[f]));
+          end
+          step();
+        end
+        if (last_beat < first_beat) begin
+          fatal($sformatf("%s: face %0d waits for no new beat", case_name, f));
+        end
+        for (int b = first_beat + 1; b <= last_beat; b++) begin
+          if (beat_cycle[b] != beat_cycle[b - 1] + 1) begin
+            fail($sformatf("%s: beat %0d taken %0d cycles after beat %0d", case_name, b, beat_cycle[b] - beat_cycle[b - 1],
+                           b - 1));
+          end
+        end
+        if (face_cycle[f] != beat_cycle[last_beat] + 1) begin
+          fail($sformatf("%s: face %0d taken %0d cycles after beat %0d, 1 intended", case_name, f,
+                         face_cycle[f] - beat_cycle[last_beat], last_beat));
+        end
+        step(8);
+      end
+      beat_gate = OPEN_GATE;
+      face_gate = OPEN_GATE;
+      wait_stream_done(2000);
     endtask
 
     // figures
@@ -1544,6 +1596,15 @@ module pmx_tb;
       register_write(ADDR_ERROR, 32'hFFFF_FFFF);
       check_register(ADDR_ERROR, 32'h0, "ERROR after clearing all");
       group_end("");
+
+      // a core reset first, so that each slot's first write is the one in flight
+      group_begin("errors face judged during a write");
+      pulse_core_reset(8);
+      credit_mode = CREDIT_AT_ONCE;
+      watch(400, 400);
+      run_paced("write_cycle", 0);
+      check_idle("write_cycle");
+      group_end($sformatf("%0d faces, %0d dropped, %0d primitives", face_total, face_total - count_faces, expect_total));
     endtask
 
     task automatic credit_stop_recovery(int at, int length, output int rate);
