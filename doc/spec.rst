@@ -17,10 +17,10 @@ into the vertex register file in the order of acceptance, and faces are issued i
 the order of acceptance, at most one every second cycle. In the cycle of issue the
 face's three slots are read for setup and for the two expander lanes, and one cycle
 later lane 0 reads vertex 2, after which the face holds no slot. Setup snaps the
-coordinates, forms the exact signed area and decides facing, culling and mode five
+coordinates, forms the exact signed area and decides facing, culling and mode six
 cycles after issue. Dispatch then allocates reorder slots to the primitives that the
 face emits. Setup goes on to compute the depth slope and the bias, which reaches the
-lanes twelve cycles after issue. Each lane holds the face's operands in a queue until
+lanes fifteen cycles after issue. Each lane holds the face's operands in a queue until
 its bias arrives, then builds its primitives and writes them into the reorder buffer.
 The buffer drains in slot order, which is API order, two primitives a cycle, as
 credits allow.
@@ -50,35 +50,38 @@ Cycles are counted from the edge at which the face is accepted on the face link.
    * - Snap and deltas
      - 1
      - 3
-   * - Area products, in two halves
+   * - Area partial products, area terms
      - 2
      - 5
-   * - Area sum, facing, mode, decision
+   * - Area magnitude
      - 1
      - 6
-   * - Normalize and seed
+   * - Facing, mode, decision
      - 1
      - 7
+   * - Normalize and seed
+     - 1
+     - 8
    * - Newton step
-     - 2
-     - 9
-   * - Slopes
-     - 2
+     - 3
      - 11
+   * - Slopes
+     - 3
+     - 14
    * - Bias
      - 2
-     - 13
+     - 16
    * - Expansion and bias join
      - 3
-     - 16
+     - 19
    * - Buffer write and read, or bypass
      - 2
-     - 18
+     - 21
    * - Output register
      - 1
-     - 19
+     - 22
 
-The budget is 28 cycles, which leaves 9 cycles for pipelining that placement may call
+The budget is 28 cycles, which leaves 6 cycles for pipelining that placement may call
 for. The measured figure is given in the README with the run that made it.
 
 Memories
@@ -479,7 +482,7 @@ Every signal below is registered at its source, except where a note says otherwi
    * - ``decision_valid``, ``decision_id``
      - 1, 4
      - setup, dispatch
-     - Decision for a face, in cycle I + 5
+     - Decision for a face, in cycle I + 6
    * - ``decision_emit``, ``decision_mode``, ``decision_back``
      - 1, 2, 1
      - setup, dispatch
@@ -487,7 +490,7 @@ Every signal below is registered at its source, except where a note says otherwi
    * - ``bias_valid``, ``bias_id``, ``bias_value``
      - 1, 4, 25
      - setup, lanes
-     - The face's bias, signed, in cycle I + 12
+     - The face's bias, signed, in cycle I + 15
    * - ``config_raster``, ``config_snap_bits``
      - 10, 3
      - configuration, setup
@@ -514,5 +517,7 @@ Every signal below is registered at its source, except where a note says otherwi
      - ``STATUS`` fields
 
 Settings in ``RASTER``, ``SNAP``, ``LINE_WIDTH`` and the offset registers change only
-while no face is between the skid buffer and the reorder buffer, so units read them
-directly at any stage.
+while no face is between the skid buffer and the reorder buffer, so a unit can read
+them at any stage. Setup keeps registered copies of the snap decode, the raster bits and
+the offset terms, one cycle behind the registers, because the first face after a write
+reaches the snap stage three cycles after it is accepted.

@@ -65,28 +65,27 @@ module pmx_lane #(
   endfunction
 
   // abs(dy) > abs(dx) holds when (dx + dy) and (dx - dy) are nonzero with opposite signs.
-  // the four signs come from separate sums, each needing only a carry chain, so that
-  // no sum is tested for zero.
-  function automatic logic [3:0] edge_signs(input logic [47:0] a, input logic [47:0] b);
-    logic [25:0] xa;
-    logic [25:0] ya;
-    logic [25:0] xb;
-    logic [25:0] yb;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [25:0] sum_negative;
-    logic [25:0] sum_positive;
-    logic [25:0] difference_negative;
-    logic [25:0] difference_positive;
-    /* verilator lint_on UNUSEDSIGNAL */
-    xa = {{2{a[23]}}, a[23:0]};
-    ya = {{2{a[47]}}, a[47:24]};
-    xb = {{2{b[23]}}, b[23:0]};
-    yb = {{2{b[47]}}, b[47:24]};
-    sum_negative = xb - xa + yb - ya;
-    sum_positive = xa - xb + ya - yb;
-    difference_negative = xb - xa - yb + ya;
-    difference_positive = xa - xb - ya + yb;
-    edge_signs = {sum_negative[25], sum_positive[25], difference_negative[25], difference_positive[25]};
+  // each vertex's x + y and x - y are formed as the face is picked, so that the signs
+  // need only one comparison each.
+  function automatic logic [25:0] vertex_sum(input logic [47:0] vertex);
+    vertex_sum = {{2{vertex[23]}}, vertex[23:0]} + {{2{vertex[47]}}, vertex[47:24]};
+  endfunction
+
+  function automatic logic [25:0] vertex_difference(input logic [47:0] vertex);
+    vertex_difference = {{2{vertex[23]}}, vertex[23:0]} - {{2{vertex[47]}}, vertex[47:24]};
+  endfunction
+
+  function automatic logic [3:0] edge_signs(input logic [25:0] sum_a, input logic [25:0] difference_a,
+                                            input logic [25:0] sum_b, input logic [25:0] difference_b);
+    logic sum_negative;
+    logic sum_positive;
+    logic difference_negative;
+    logic difference_positive;
+    sum_negative = $signed(sum_b) < $signed(sum_a);
+    sum_positive = $signed(sum_a) < $signed(sum_b);
+    difference_negative = $signed(difference_b) < $signed(difference_a);
+    difference_positive = $signed(difference_a) < $signed(difference_b);
+    edge_signs = {sum_negative, sum_positive, difference_negative, difference_positive};
   endfunction
 
   function automatic logic x_major(input logic [3:0] signs);
@@ -301,6 +300,12 @@ module pmx_lane #(
   logic [79:0] pick_first;
   logic [71:0] pick_second;
   logic [79:0] pick_third;
+  logic [25:0] pick_first_sum;
+  logic [25:0] pick_first_difference;
+  logic [25:0] pick_second_sum;
+  logic [25:0] pick_second_difference;
+  logic [25:0] pick_third_sum;
+  logic [25:0] pick_third_difference;
 
   pmx_clock_gate u_pick_gate (
     .clk         (clk),
@@ -322,6 +327,12 @@ module pmx_lane #(
     pick_first <= entry_first[bias_index];
     pick_second <= entry_second[bias_index];
     pick_third <= entry_third[bias_index];
+    pick_first_sum <= vertex_sum(entry_first[bias_index][47:0]);
+    pick_first_difference <= vertex_difference(entry_first[bias_index][47:0]);
+    pick_second_sum <= vertex_sum(entry_second[bias_index][47:0]);
+    pick_second_difference <= vertex_difference(entry_second[bias_index][47:0]);
+    pick_third_sum <= vertex_sum(entry_third[bias_index][47:0]);
+    pick_third_difference <= vertex_difference(entry_third[bias_index][47:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -336,8 +347,8 @@ module pmx_lane #(
   logic [3:0] signs_a;
   logic [3:0] signs_b;
 
-  assign signs_a = edge_signs(pick_first[47:0], pick_second[47:0]);
-  assign signs_b = HAS_THIRD ? edge_signs(pick_third[47:0], pick_first[47:0]) : 4'd0;
+  assign signs_a = edge_signs(pick_first_sum, pick_first_difference, pick_second_sum, pick_second_difference);
+  assign signs_b = HAS_THIRD ? edge_signs(pick_third_sum, pick_third_difference, pick_first_sum, pick_first_difference) : 4'd0;
 
   // stage 1, face operands with biased depths
   logic        stage1_clk;

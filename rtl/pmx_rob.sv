@@ -34,7 +34,6 @@ module pmx_rob (
   logic [8:0] outstanding_next;
   logic       outstanding_zero;
   logic       outstanding_one;
-  logic [9:0] room_ahead;
   logic [2:0] room;
   logic [8:0] limit_before;
   logic       limit_changing;
@@ -74,21 +73,38 @@ module pmx_rob (
   // the room takes the sends allowed before the limit check, which can only be more
   // than those made, so the far limit register stays off the room arithmetic.
   logic [9:0] room_base;
-  logic [9:0] room_change;
+  logic [9:0] room_credit;
+  logic [2:0] room_after_none;
+  logic [2:0] room_after_one;
+  logic [2:0] room_after_two;
 
+  function automatic logic [2:0] room_clamp(input logic [9:0] value);
+    if (value[9]) begin
+      room_clamp = 3'd0;
+    end else if (value > 10'd4) begin
+      room_clamp = 3'd4;
+    end else begin
+      room_clamp = value[2:0];
+    end
+  endfunction
+
+  // the three outcomes of the cycle's sends are formed side by side, so that the sends,
+  // which depend on the room itself, only select among them
   assign room_base = {1'b0, limit_before} - {1'b0, outstanding} - {8'd0, sent_before} - {8'd0, prims_sent};
-  assign room_change = {8'd0, credit_accepted} - {8'd0, send_allowed};
-  assign room_ahead = room_base + room_change;
+  assign room_credit = room_base + {8'd0, credit_accepted};
+  assign room_after_none = room_clamp(room_credit);
+  assign room_after_one = room_clamp(room_credit - 10'd1);
+  assign room_after_two = room_clamp(room_credit - 10'd2);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       room <= 3'd0;
-    end else if (room_ahead[9]) begin
-      room <= 3'd0;
-    end else if (room_ahead > 10'd4) begin
-      room <= 3'd4;
     end else begin
-      room <= room_ahead[2:0];
+      case (send_allowed)
+        2'd0: room <= room_after_none;
+        2'd1: room <= room_after_one;
+        default: room <= room_after_two;
+      endcase
     end
   end
 

@@ -63,21 +63,21 @@ module pmx_setup (
   endfunction
 
   // valid pipeline
-  logic [13:2] stage_valid;
-  logic [13:2] stage_enter;
-  logic [13:2] stage_clk;
+  logic [16:2] stage_valid;
+  logic [16:2] stage_enter;
+  logic [16:2] stage_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[12:2], issue_valid};
+      stage_valid <= {stage_valid[15:2], issue_valid};
     end
   end
 
-  assign stage_enter = {stage_valid[12:2], issue_valid};
+  assign stage_enter = {stage_valid[15:2], issue_valid};
 
-  for (genvar n = 2; n <= 13; n++) begin : g_stage_gate
+  for (genvar n = 2; n <= 16; n++) begin : g_stage_gate
     pmx_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enter[n] | core_reset),
@@ -86,8 +86,32 @@ module pmx_setup (
     );
   end
 
-  assign decision_valid = stage_valid[6];
-  assign bias_valid = stage_valid[13];
+  assign decision_valid = stage_valid[7];
+  assign bias_valid = stage_valid[16];
+
+  // settings copies
+  // the copies trail the settings by one cycle. a settings write completes only with
+  // the face pipeline empty, and the next face reaches the snap stage three cycles
+  // after its acceptance, so no face sees the lag.
+  logic snap_enable;
+  logic [7:0] snap_step;
+  logic [7:0] snap_half;
+  logic [7:0] snap_low_mask;
+  logic [7:0] snap_carry_mask;
+  logic [9:0] raster;
+  logic [15:0] offset_factor;
+  logic signed [20:0] units_rounded;
+
+  always_ff @(posedge clk) begin
+    snap_enable <= (config_snap_bits != 3'd0);
+    snap_step <= 8'd1 << config_snap_bits;
+    snap_half <= 8'd1 << config_snap_bits >> 1;
+    snap_low_mask <= (8'd1 << config_snap_bits) - 8'd1;
+    snap_carry_mask <= (8'd1 << config_snap_bits >> 1) - 8'd1;
+    raster <= config_raster;
+    offset_factor <= config_offset_factor;
+    units_rounded <= $signed({config_offset_units[15], config_offset_units, 4'd0}) + 21'sd2048;
+  end
 
   // issue
   logic [3:0] face_id_2;
@@ -101,18 +125,6 @@ module pmx_setup (
   // snap and deltas
   // snap(c) is c + half - adjust(c), with the rounded-off bits and the saturation step in adjust(c).
   // the deltas add adjust as two narrow operands, so one wide adder follows the file read.
-  logic snap_enable;
-  logic [7:0] snap_step;
-  logic [7:0] snap_half;
-  logic [7:0] snap_low_mask;
-  logic [7:0] snap_carry_mask;
-
-  assign snap_enable = (config_snap_bits != 3'd0);
-  assign snap_step = 8'd1 << config_snap_bits;
-  assign snap_half = snap_step >> 1;
-  assign snap_low_mask = snap_step - 8'd1;
-  assign snap_carry_mask = snap_half - 8'd1;
-
   function automatic logic [7:0] snap_adjust(input logic [23:0] coordinate);
     logic [7:0] rounded;
     logic saturate;
@@ -145,7 +157,8 @@ module pmx_setup (
     delta_z2_3 <= $signed({1'b0, vertex2[71:48]}) - $signed({1'b0, vertex0[71:48]});
   end
 
-  // area half products and operand reduction
+  // area partial products and operand reduction
+  // each area term multiplies by the other delta in 7-bit digits, three unsigned and a signed top digit.
   logic [3:0] shift_xy;
   logic [3:0] shift_z;
 
@@ -154,10 +167,10 @@ module pmx_setup (
 
   logic [3:0] face_id_4;
   logic [2:0] edges_4;
-  logic signed [37:0] area_low_first_4;
-  logic signed [36:0] area_high_first_4;
-  logic signed [37:0] area_low_second_4;
-  logic signed [36:0] area_high_second_4;
+  logic signed [31:0] area_first_digit_4 [3];
+  logic signed [28:0] area_first_top_4;
+  logic signed [31:0] area_second_digit_4 [3];
+  logic signed [28:0] area_second_top_4;
   logic signed [15:0] reduced_x1_4;
   logic signed [15:0] reduced_y1_4;
   logic signed [15:0] reduced_x2_4;
@@ -170,10 +183,12 @@ module pmx_setup (
   always_ff @(posedge stage_clk[4]) begin
     face_id_4 <= face_id_3;
     edges_4 <= edges_3;
-    area_low_first_4 <= 38'(delta_x1_3) * 38'($signed({1'b0, delta_y2_3[12:0]}));
-    area_high_first_4 <= 37'(delta_x1_3) * 37'($signed(delta_y2_3[24:13]));
-    area_low_second_4 <= 38'(delta_x2_3) * 38'($signed({1'b0, delta_y1_3[12:0]}));
-    area_high_second_4 <= 37'(delta_x2_3) * 37'($signed(delta_y1_3[24:13]));
+    for (int d = 0; d < 3; d++) begin
+      area_first_digit_4[d] <= 32'(delta_x1_3) * 32'($signed({1'b0, delta_y2_3[7*d +: 7]}));
+      area_second_digit_4[d] <= 32'(delta_x2_3) * 32'($signed({1'b0, delta_y1_3[7*d +: 7]}));
+    end
+    area_first_top_4 <= 29'(delta_x1_3) * 29'($signed(delta_y2_3[24:21]));
+    area_second_top_4 <= 29'(delta_x2_3) * 29'($signed(delta_y1_3[24:21]));
     reduced_x1_4 <= 16'(delta_x1_3 >>> shift_xy);
     reduced_y1_4 <= 16'(delta_y1_3 >>> shift_xy);
     reduced_x2_4 <= 16'(delta_x2_3 >>> shift_xy);
@@ -184,102 +199,137 @@ module pmx_setup (
     shift_z_4 <= shift_z;
   end
 
-  // area sum and numerator products
-  // the deltas stay within 2**24 - 1, so abs(A) is below 2**49 and A fits 50 bits.
+  // area terms and numerator partial products
+  // the deltas stay within 2**24 - 1, so each term is below 2**48 in magnitude.
+  // each numerator product splits its second operand into a low byte and a signed high byte.
   logic [3:0] face_id_5;
   logic [2:0] edges_5;
-  logic signed [49:0] area_5;
-  logic signed [31:0] numerator_x_left_5;
-  logic signed [31:0] numerator_x_right_5;
-  logic signed [31:0] numerator_y_left_5;
-  logic signed [31:0] numerator_y_right_5;
+  logic signed [49:0] area_first_5;
+  logic signed [49:0] area_second_5;
+  logic signed [23:0] numerator_x_left_low_5;
+  logic signed [23:0] numerator_x_left_high_5;
+  logic signed [23:0] numerator_x_right_low_5;
+  logic signed [23:0] numerator_x_right_high_5;
+  logic signed [23:0] numerator_y_left_low_5;
+  logic signed [23:0] numerator_y_left_high_5;
+  logic signed [23:0] numerator_y_right_low_5;
+  logic signed [23:0] numerator_y_right_high_5;
   logic [4:0] shift_sum_5;
 
   always_ff @(posedge stage_clk[5]) begin
     face_id_5 <= face_id_4;
     edges_5 <= edges_4;
-    area_5 <= 50'(area_low_first_4) - 50'(area_low_second_4) + 50'(area_high_first_4) * 50'sd8192 - 50'(area_high_second_4) * 50'sd8192;
-    numerator_x_left_5 <= 32'(reduced_z1_4) * 32'(reduced_y2_4);
-    numerator_x_right_5 <= 32'(reduced_z2_4) * 32'(reduced_y1_4);
-    numerator_y_left_5 <= 32'(reduced_x1_4) * 32'(reduced_z2_4);
-    numerator_y_right_5 <= 32'(reduced_x2_4) * 32'(reduced_z1_4);
+    area_first_5 <= 50'(area_first_digit_4[0]) + 50'(area_first_digit_4[1]) * 50'sd128 + 50'(area_first_digit_4[2]) * 50'sd16384 + 50'(area_first_top_4) * 50'sd2097152;
+    area_second_5 <= 50'(area_second_digit_4[0]) + 50'(area_second_digit_4[1]) * 50'sd128 + 50'(area_second_digit_4[2]) * 50'sd16384 + 50'(area_second_top_4) * 50'sd2097152;
+    numerator_x_left_low_5 <= 24'(reduced_z1_4) * 24'($signed({1'b0, reduced_y2_4[7:0]}));
+    numerator_x_left_high_5 <= 24'(reduced_z1_4) * 24'($signed(reduced_y2_4[15:8]));
+    numerator_x_right_low_5 <= 24'(reduced_z2_4) * 24'($signed({1'b0, reduced_y1_4[7:0]}));
+    numerator_x_right_high_5 <= 24'(reduced_z2_4) * 24'($signed(reduced_y1_4[15:8]));
+    numerator_y_left_low_5 <= 24'(reduced_x1_4) * 24'($signed({1'b0, reduced_z2_4[7:0]}));
+    numerator_y_left_high_5 <= 24'(reduced_x1_4) * 24'($signed(reduced_z2_4[15:8]));
+    numerator_y_right_low_5 <= 24'(reduced_x2_4) * 24'($signed({1'b0, reduced_z1_4[7:0]}));
+    numerator_y_right_high_5 <= 24'(reduced_x2_4) * 24'($signed(reduced_z1_4[15:8]));
     shift_sum_5 <= 5'(shift_xy_4) + 5'(shift_z_4);
   end
 
-  // facing, culling, mode and area magnitude
-  logic area_zero;
-  logic front;
-  logic culled;
-  logic [1:0] mode_field;
-  logic [1:0] mode;
-  logic [48:0] area_magnitude;
-  logic [5:0] area_leading_zeros;
+  // area magnitude and numerators
+  // both differences are formed, so the magnitude needs no negation after the subtraction.
+  logic signed [49:0] area_difference;
+  logic [48:0] area_negated;
 
-  assign area_zero = (area_5 == 50'sd0);
-  assign front = area_zero || ((!area_5[49]) != config_raster[0]);
-  assign culled = front ? config_raster[2] : config_raster[1];
-  assign mode_field = front ? config_raster[4:3] : config_raster[6:5];
-  assign mode = (mode_field == 2'd3) ? 2'd0 : mode_field;
-  assign area_magnitude = area_5[49] ? 49'(-area_5) : 49'(area_5);
+  assign area_difference = area_first_5 - area_second_5;
+  assign area_negated = 49'(area_second_5 - area_first_5);
 
-  always_comb begin
-    area_leading_zeros = 6'd49;
-    for (int b = 0; b < 49; b++) begin
-      if (area_magnitude[b]) begin
-        area_leading_zeros = 6'(48 - b);
-      end
-    end
-  end
-
-  logic offset_enable_6;
-  logic area_zero_6;
+  logic [3:0] face_id_6;
+  logic [2:0] edges_6;
+  logic area_negative_6;
   logic [48:0] area_magnitude_6;
-  logic [5:0] area_leading_zeros_6;
   logic signed [32:0] numerator_x_6;
   logic signed [32:0] numerator_y_6;
   logic [4:0] shift_sum_6;
 
   always_ff @(posedge stage_clk[6]) begin
-    decision_id <= face_id_5;
-    decision_emit <= !culled && ((mode == 2'd0) ? !area_zero : (edges_5 != 3'd0));
+    face_id_6 <= face_id_5;
+    edges_6 <= edges_5;
+    area_negative_6 <= area_difference[49];
+    area_magnitude_6 <= area_difference[49] ? area_negated : 49'(area_difference);
+    numerator_x_6 <= 33'(numerator_x_left_high_5) * 33'sd256 + 33'(numerator_x_left_low_5) - 33'(numerator_x_right_high_5) * 33'sd256 - 33'(numerator_x_right_low_5);
+    numerator_y_6 <= 33'(numerator_y_left_high_5) * 33'sd256 + 33'(numerator_y_left_low_5) - 33'(numerator_y_right_high_5) * 33'sd256 - 33'(numerator_y_right_low_5);
+    shift_sum_6 <= shift_sum_5;
+  end
+
+  // facing, culling, mode and leading zeros
+  logic area_zero;
+  logic front;
+  logic culled;
+  logic [1:0] mode_field;
+  logic [1:0] mode;
+  logic [5:0] area_leading_zeros;
+
+  assign area_zero = (area_magnitude_6 == 49'd0);
+  assign front = area_zero || (!area_negative_6 != raster[0]);
+  assign culled = front ? raster[2] : raster[1];
+  assign mode_field = front ? raster[4:3] : raster[6:5];
+  assign mode = (mode_field == 2'd3) ? 2'd0 : mode_field;
+
+  always_comb begin
+    area_leading_zeros = 6'd49;
+    for (int b = 0; b < 49; b++) begin
+      if (area_magnitude_6[b]) begin
+        area_leading_zeros = 6'(48 - b);
+      end
+    end
+  end
+
+  logic offset_enable_7;
+  logic area_zero_7;
+  logic [48:0] area_magnitude_7;
+  logic [5:0] area_leading_zeros_7;
+  logic [31:0] numerator_x_magnitude_7;
+  logic [31:0] numerator_y_magnitude_7;
+  logic [4:0] shift_sum_7;
+
+  always_ff @(posedge stage_clk[7]) begin
+    decision_id <= face_id_6;
+    decision_emit <= !culled && ((mode == 2'd0) ? !area_zero : (edges_6 != 3'd0));
     decision_mode <= mode;
     decision_back <= !front;
-    offset_enable_6 <= config_raster[7 + mode];
-    area_zero_6 <= area_zero;
-    area_magnitude_6 <= area_magnitude;
-    area_leading_zeros_6 <= area_leading_zeros;
-    numerator_x_6 <= 33'(numerator_x_left_5) - 33'(numerator_x_right_5);
-    numerator_y_6 <= 33'(numerator_y_left_5) - 33'(numerator_y_right_5);
-    shift_sum_6 <= shift_sum_5;
+    offset_enable_7 <= raster[7 + mode];
+    area_zero_7 <= area_zero;
+    area_magnitude_7 <= area_magnitude_6;
+    area_leading_zeros_7 <= area_leading_zeros;
+    numerator_x_magnitude_7 <= numerator_x_6[32] ? 32'(-numerator_x_6) : 32'(numerator_x_6);
+    numerator_y_magnitude_7 <= numerator_y_6[32] ? 32'(-numerator_y_6) : 32'(numerator_y_6);
+    shift_sum_7 <= shift_sum_6;
   end
 
   // normalize and seed
   logic [48:0] area_normalized;
   logic [14:0] mantissa;
 
-  assign area_normalized = area_magnitude_6 << area_leading_zeros_6;
+  assign area_normalized = area_magnitude_7 << area_leading_zeros_7;
   assign mantissa = 15'(area_normalized >> 33);
 
-  logic [3:0] face_id_7;
-  logic offset_enable_7;
-  logic area_zero_7;
-  logic [7:0] mantissa_low_7;
-  logic [15:0] seed_7;
-  logic [22:0] newton_offset_7;
-  logic [6:0] slope_shift_7;
-  logic [31:0] numerator_x_magnitude_7;
-  logic [31:0] numerator_y_magnitude_7;
+  logic [3:0] face_id_8;
+  logic offset_enable_8;
+  logic area_zero_8;
+  logic [7:0] mantissa_low_8;
+  logic [15:0] seed_8;
+  logic [22:0] newton_offset_8;
+  logic [6:0] slope_shift_8;
+  logic [31:0] numerator_max_8;
 
-  always_ff @(posedge stage_clk[7]) begin
-    face_id_7 <= decision_id;
-    offset_enable_7 <= offset_enable_6;
-    area_zero_7 <= area_zero_6;
-    mantissa_low_7 <= mantissa[7:0];
-    {newton_offset_7, seed_7} <= seed_lookup(mantissa[14:8]);
+  always_ff @(posedge stage_clk[8]) begin
+    face_id_8 <= decision_id;
+    offset_enable_8 <= offset_enable_7;
+    area_zero_8 <= area_zero_7;
+    mantissa_low_8 <= mantissa[7:0];
+    {newton_offset_8, seed_8} <= seed_lookup(mantissa[14:8]);
     // slope_shift is 14 - q, with p = 49 - leading zeros
-    slope_shift_7 <= 7'd66 - 7'(area_leading_zeros_6) - 7'(shift_sum_6);
-    numerator_x_magnitude_7 <= numerator_x_6[32] ? 32'(-numerator_x_6) : 32'(numerator_x_6);
-    numerator_y_magnitude_7 <= numerator_y_6[32] ? 32'(-numerator_y_6) : 32'(numerator_y_6);
+    slope_shift_8 <= 7'd66 - 7'(area_leading_zeros_7) - 7'(shift_sum_7);
+    // choose the larger numerator before the slope product, which is exact because the
+    // product, shift and clamp are all monotonic in abs(N)
+    numerator_max_8 <= (numerator_x_magnitude_7 > numerator_y_magnitude_7) ? numerator_x_magnitude_7 : numerator_y_magnitude_7;
   end
 
   // newton step
@@ -287,36 +337,13 @@ module pmx_setup (
   // E >> 15 is 2**16 + newton_error, and newton_error lies in -254 to 255.
   logic signed [25:0] newton_residue;
 
-  assign newton_residue = $signed({3'd0, newton_offset_7}) - $signed(26'(mantissa_low_7) * 26'(seed_7));
-
-  logic [3:0] face_id_8;
-  logic offset_enable_8;
-  logic area_zero_8;
-  logic [15:0] seed_8;
-  logic signed [8:0] newton_error_8;
-  logic [6:0] slope_shift_8;
-  logic [31:0] numerator_max_8;
-
-  always_ff @(posedge stage_clk[8]) begin
-    face_id_8 <= face_id_7;
-    offset_enable_8 <= offset_enable_7;
-    area_zero_8 <= area_zero_7;
-    seed_8 <= seed_7;
-    newton_error_8 <= 9'(newton_residue >>> 15);
-    slope_shift_8 <= slope_shift_7;
-    // choose the larger numerator before the slope product, which is exact because the
-    // product, shift and clamp are all monotonic in abs(N)
-    numerator_max_8 <= (numerator_x_magnitude_7 > numerator_y_magnitude_7) ? numerator_x_magnitude_7 : numerator_y_magnitude_7;
-  end
-
-  logic signed [25:0] reciprocal_correction;
-
-  assign reciprocal_correction = 26'($signed({1'b0, seed_8})) * 26'(newton_error_8);
+  assign newton_residue = $signed({3'd0, newton_offset_8}) - $signed(26'(mantissa_low_8) * 26'(seed_8));
 
   logic [3:0] face_id_9;
   logic offset_enable_9;
   logic area_zero_9;
-  logic [15:0] reciprocal_9;
+  logic [15:0] seed_9;
+  logic signed [8:0] newton_error_9;
   logic [6:0] slope_shift_9;
   logic [31:0] numerator_max_9;
 
@@ -324,68 +351,130 @@ module pmx_setup (
     face_id_9 <= face_id_8;
     offset_enable_9 <= offset_enable_8;
     area_zero_9 <= area_zero_8;
-    reciprocal_9 <= seed_8 + 16'(reciprocal_correction >>> 16);
+    seed_9 <= seed_8;
+    newton_error_9 <= 9'(newton_residue >>> 15);
     slope_shift_9 <= slope_shift_8;
     numerator_max_9 <= numerator_max_8;
   end
 
-  // slope
+  // reciprocal correction, with the error split into a low nibble and a signed high part
   logic [3:0] face_id_10;
   logic offset_enable_10;
   logic area_zero_10;
+  logic [15:0] seed_10;
+  logic [19:0] correction_low_10;
+  logic signed [21:0] correction_high_10;
   logic [6:0] slope_shift_10;
-  logic [47:0] slope_product_10;
+  logic [31:0] numerator_max_10;
 
   always_ff @(posedge stage_clk[10]) begin
     face_id_10 <= face_id_9;
     offset_enable_10 <= offset_enable_9;
     area_zero_10 <= area_zero_9;
+    seed_10 <= seed_9;
+    correction_low_10 <= 20'(seed_9) * 20'(newton_error_9[3:0]);
+    correction_high_10 <= 22'($signed({1'b0, seed_9})) * 22'($signed(newton_error_9[8:4]));
     slope_shift_10 <= slope_shift_9;
-    slope_product_10 <= 48'(numerator_max_9) * 48'(reciprocal_9);
+    numerator_max_10 <= numerator_max_9;
   end
 
-  logic [61:0] slope_aligned;
+  // the seed enters above the correction, so one adder gives seed + (correction >>> 16)
+  logic [15:0] reciprocal;
 
-  assign slope_aligned = {slope_product_10, 14'd0} >> slope_shift_10;
+  assign reciprocal = 16'(({seed_10, 16'd0} + 32'(correction_high_10) * 32'd16 + 32'(correction_low_10)) >> 16);
 
   logic [3:0] face_id_11;
   logic offset_enable_11;
-  logic [27:0] slope_11;
+  logic area_zero_11;
+  logic [15:0] reciprocal_11;
+  logic [6:0] slope_shift_11;
+  logic [31:0] numerator_max_11;
 
   always_ff @(posedge stage_clk[11]) begin
     face_id_11 <= face_id_10;
     offset_enable_11 <= offset_enable_10;
-    if (area_zero_10) begin
-      slope_11 <= '0;
-    end else if (slope_aligned[61:28] != '0) begin
-      slope_11 <= '1;
-    end else begin
-      slope_11 <= slope_aligned[27:0];
-    end
+    area_zero_11 <= area_zero_10;
+    reciprocal_11 <= reciprocal;
+    slope_shift_11 <= slope_shift_10;
+    numerator_max_11 <= numerator_max_10;
   end
 
-  // bias
+  // slope partial products, one per reciprocal byte
   logic [3:0] face_id_12;
   logic offset_enable_12;
-  logic signed [43:0] factor_product_12;
+  logic area_zero_12;
+  logic [6:0] slope_shift_12;
+  logic [39:0] slope_low_12;
+  logic [39:0] slope_high_12;
 
   always_ff @(posedge stage_clk[12]) begin
     face_id_12 <= face_id_11;
     offset_enable_12 <= offset_enable_11;
-    factor_product_12 <= 44'($signed(config_offset_factor)) * 44'($signed({1'b0, slope_11}));
+    area_zero_12 <= area_zero_11;
+    slope_shift_12 <= slope_shift_11;
+    slope_low_12 <= 40'(numerator_max_11) * 40'(reciprocal_11[7:0]);
+    slope_high_12 <= 40'(numerator_max_11) * 40'(reciprocal_11[15:8]);
   end
 
-  logic signed [20:0] units_rounded;
+  // slope product
+  logic [3:0] face_id_13;
+  logic offset_enable_13;
+  logic area_zero_13;
+  logic [6:0] slope_shift_13;
+  logic [47:0] slope_product_13;
+
+  always_ff @(posedge stage_clk[13]) begin
+    face_id_13 <= face_id_12;
+    offset_enable_13 <= offset_enable_12;
+    area_zero_13 <= area_zero_12;
+    slope_shift_13 <= slope_shift_12;
+    slope_product_13 <= {slope_high_12, 8'd0} + 48'(slope_low_12);
+  end
+
+  // slope alignment and clamp
+  logic [61:0] slope_aligned;
+
+  assign slope_aligned = {slope_product_13, 14'd0} >> slope_shift_13;
+
+  logic [3:0] face_id_14;
+  logic offset_enable_14;
+  logic [27:0] slope_14;
+
+  always_ff @(posedge stage_clk[14]) begin
+    face_id_14 <= face_id_13;
+    offset_enable_14 <= offset_enable_13;
+    if (area_zero_13) begin
+      slope_14 <= '0;
+    end else if (slope_aligned[61:28] != '0) begin
+      slope_14 <= '1;
+    end else begin
+      slope_14 <= slope_aligned[27:0];
+    end
+  end
+
+  // bias partial products, one per factor byte
+  logic [3:0] face_id_15;
+  logic offset_enable_15;
+  logic [35:0] factor_low_15;
+  logic signed [35:0] factor_high_15;
+
+  always_ff @(posedge stage_clk[15]) begin
+    face_id_15 <= face_id_14;
+    offset_enable_15 <= offset_enable_14;
+    factor_low_15 <= 36'(slope_14) * 36'(offset_factor[7:0]);
+    factor_high_15 <= 36'($signed({1'b0, slope_14})) * 36'($signed(offset_factor[15:8]));
+  end
+
+  // bias sum and clamp
   logic signed [44:0] bias_sum;
   logic signed [32:0] bias_scaled;
 
-  assign units_rounded = $signed({config_offset_units[15], config_offset_units, 4'd0}) + 21'sd2048;
-  assign bias_sum = 45'(factor_product_12) + 45'(units_rounded);
+  assign bias_sum = 45'(factor_high_15) * 45'sd256 + 45'($signed({1'b0, factor_low_15})) + 45'(units_rounded);
   assign bias_scaled = 33'(bias_sum >>> 12);
 
-  always_ff @(posedge stage_clk[13]) begin
-    bias_id <= face_id_12;
-    if (!offset_enable_12) begin
+  always_ff @(posedge stage_clk[16]) begin
+    bias_id <= face_id_15;
+    if (!offset_enable_15) begin
       bias_value <= '0;
     end else if (bias_scaled > 33'sd16777215) begin
       bias_value <= 25'h0ffffff;
