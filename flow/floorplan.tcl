@@ -54,11 +54,13 @@ foreach inst $banks {
 
 # output registers
 # the registers that drive the primitive link are held to the strip between the group and the east
-# edge, where the other logic may also go
+# edge. the detailed placer keeps cells outside the group off the region, so a column along the
+# edge is left for the port buffers that placement adds later.
 set strip_left [ord::microns_to_dbu [expr {$east_column + $bank_width + $::env(MACRO_ROWS_HALO_X)}]]
+set strip_right [ord::microns_to_dbu [expr {$core_right - $::env(PMX_PORT_COLUMN)}]]
 set region [odb::dbRegion_create $block output_registers]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $strip_left [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $region $strip_left [$core yMin] $strip_right [$core yMax]
 set group [odb::dbGroup_create $region output_registers]
 
 foreach bterm [$block getBTerms] {

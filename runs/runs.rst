@@ -29,3 +29,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 14,952 (synthesis)
      - 76,158
+   * - place-2
+     - 44264b0
+     - placement
+     - -218.5
+     - -21.7
+     - -0.8
+     - not run
+     - not run
+     - 14,695 (synthesis)
+     - 74,865
