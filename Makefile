@@ -29,22 +29,30 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell flow/design_files.py design.json
 SYNTH_INPUTS := design.json flow/design_files.py flow/config.mk flow/pmx_func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(MAKEOVERRIDES)
 SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+CTS_KEY := $(call key,$(PLACE_KEY),$(CTS_INPUTS))
 
 SYNTH_STAMP := $(RESULTS)/synth.$(SYNTH_KEY).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(FLOORPLAN_KEY).stamp
 PLACE_STAMP := $(RESULTS)/place.$(PLACE_KEY).stamp
+CTS_STAMP := $(RESULTS)/cts.$(CTS_KEY).stamp
+ROUTE_STAMP := $(RESULTS)/route.$(CTS_KEY).stamp
+FINAL_STAMP := $(RESULTS)/final.$(CTS_KEY).stamp
 
-.PHONY: synth floorplan place flow-ci clean-flow
+.PHONY: synth floorplan place cts route final flow-ci clean-flow
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	rm -f $(RESULTS)/synth.*.stamp $(RESULTS)/clock_period.txt
@@ -59,6 +67,22 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -f $(RESULTS)/place.*.stamp
 	$(ORFS) do-place
+	touch $@
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(RESULTS)/cts.*.stamp
+	$(ORFS) do-cts
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(RESULTS)/route.*.stamp
+	$(ORFS) do-route
+	touch $@
+
+# fill, the final report with its netlist, parasitics and DEF, and the merged GDS
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(RESULTS)/final.*.stamp
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # checks on the placed design

@@ -45,6 +45,8 @@ export MACRO_ROWS_HALO_Y = 2
 export PMX_CHANNEL_WIDTH = 32
 # the output registers get the strip east of the banks, with rows of 28 um
 export PMX_EAST_STRIP = 30
+# the east 6 um of the strip stay free of the output-register region for the port buffers
+export PMX_PORT_COLUMN = 6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -68,5 +70,9 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree
+# a BUFx12 tree with its wires estimated on M5 keeps the insertion under the 350 ps cap
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,3 +1,57 @@
+# bank clock pins
+# each bank pin joins the clock net of the nearest leaf buffer that drives registers, so the bank
+# is clocked with the registers beside it
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|CLKBUF|HB)} [$master getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output == "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net == "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^SDFH} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 923 "no leaf buffers of the register tree found"
+}
+
+foreach entry $::pmx_bank_clock_pins {
+  lassign $entry bank_name root_net
+  set bank [$block findInst $bank_name]
+  set pin [$bank findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$best == "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_net [[$best findITerm Y] getNet]
+  $pin connect $leaf_net
+  utl::info FLW 924 [format "%s clock joins %s, %.1f um from its pin" $bank_name [$leaf_net getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
 # port budgets move to the mean clock arrival once the tree exists, so the constraints are read again
 # before timing repair
 set ::clock_tree_built 1
@@ -8,4 +62,3 @@ repair_timing_helper
 detailed_placement
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
