@@ -546,6 +546,56 @@ def case_write_cycle():
     return builder.finish(), config, config
 
 
+# pairs of first writes for the paced passes that follow a core reset. the second pass swaps
+# the ports and writes the first pair last, so every slot is first written once on each port
+# and is still unwritten in one of the passes after two other slots are
+FIRST_WRITES = [(5, 10), (0, 9), (11, 2), (7, 4), (3, 8), (6, 1)]
+
+
+# each pair is judged in flight by a face that reads both of its slots. ahead of a pair, each
+# of its slots still unwritten is read by a face judged while a lone vertex on port 0, then on
+# port 1, rewrites a written slot
+def case_write_pass(seed, pairs, unwritten_checks):
+    def build():
+        rng = random.Random(seed)
+        builder = Builder()
+        written = []
+        require(sorted(slot for pair in pairs for slot in pair) == list(range(VRF_ENTRIES)),
+                "write pass does not write every slot once")
+
+        def vertex():
+            x, y = screen_point(rng)
+            return Vertex(x, y, rng.randrange(1 << 24), rng.randrange(64))
+
+        def face(slots):
+            slots = list(slots)
+            rng.shuffle(slots)
+            builder.face(slots, 7, rng.randrange(3))
+
+        for pair in pairs:
+            for slot in pair:
+                if slot not in unwritten_checks:
+                    continue
+                require(len(written) >= 2, f"slot {slot} checked unwritten before two slots are written")
+                for port in range(2):
+                    # the idle port's field names the unwritten slot, which the link input must ignore
+                    rewrite, other = rng.sample(written, 2)
+                    slots = [slot, slot]
+                    slots[port] = rewrite
+                    vertices = [BLANK, BLANK]
+                    vertices[port] = vertex()
+                    builder.beat(1 << port, slots, vertices)
+                    face((slot, rewrite, other))
+
+            builder.beat(3, pair, (vertex(), vertex()))
+            face(pair + (rng.choice(written) if written else pair[0],))
+            written.extend(pair)
+
+        config = config_writes(raster_word(mode_front=MODE_LINE, mode_back=MODE_LINE))
+        return builder.finish(), config, config
+    return build
+
+
 def case_deadlock_list():
     rng = random.Random(5001)
     builder = Builder()
@@ -592,6 +642,9 @@ CASE_BUILDERS = {
     "cull_strip": case_cull_strip,
     "errors": case_errors,
     "write_cycle": case_write_cycle,
+    "write_cycle/direct": case_write_pass(4102, FIRST_WRITES, set(range(VRF_ENTRIES)) - set(FIRST_WRITES[0])),
+    "write_cycle/swapped": case_write_pass(4103, [(slot1, slot0) for slot0, slot1 in FIRST_WRITES[1:] + FIRST_WRITES[:1]],
+                                           set(FIRST_WRITES[0])),
     "deadlock_list": case_deadlock_list,
     "line_long": case_long(MODE_LINE, 7001),
     "point_long": case_long(MODE_POINT, 7002),

@@ -1564,6 +1564,12 @@ module pmx_tb;
     endtask
 
     task automatic test_errors();
+      string parts [3] = '{"write_cycle", "write_cycle/direct", "write_cycle/swapped"};
+      string part;
+      int paced_faces = 0;
+      int paced_dropped = 0;
+      int paced_prims = 0;
+
       group_begin("errors case");
       credit_mode = CREDIT_ALIGNED;
       watch(400, 400);
@@ -1597,14 +1603,22 @@ module pmx_tb;
       check_register(ADDR_ERROR, 32'h0, "ERROR after clearing all");
       group_end("");
 
-      // a core reset first, so that each slot's first write is the one in flight
+      // a core reset before each part, so that each slot's first write is the one in flight
       group_begin("errors face judged during a write");
-      pulse_core_reset(8);
       credit_mode = CREDIT_AT_ONCE;
       watch(400, 400);
-      run_paced("write_cycle", 0);
-      check_idle("write_cycle");
-      group_end($sformatf("%0d faces, %0d dropped, %0d primitives", face_total, face_total - count_faces, expect_total));
+      for (int i = 0; i < 3; i++) begin
+        // the name is copied first, because an array element passed straight to a task with
+        // delays becomes a temporary that the emitted C++ frees twice
+        part = parts[i];
+        pulse_core_reset(8);
+        run_paced(part, 0);
+        check_idle(part);
+        paced_faces += face_total;
+        paced_dropped += face_total - count_faces;
+        paced_prims += expect_total;
+      end
+      group_end($sformatf("%0d faces, %0d dropped, %0d primitives", paced_faces, paced_dropped, paced_prims));
     endtask
 
     task automatic credit_stop_recovery(int at, int length, output int rate);
