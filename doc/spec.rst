@@ -230,6 +230,16 @@ Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 str
 that carry the block's supply pins, where the chip's M8 and M9 grid lands. M5 straps
 cross every bank to reach its M4 supply pins.
 
+The static drop is analysed with the chip's grid taken as ideal above M7. Its M8 straps
+are assumed to cross the block every 21.6 um, and each M7 strap of a supply is fed
+where it meets an M8 strap of the same supply. ``scripts/power_sources.tcl`` writes
+these feed points from the routed database into the sign-off configuration. A coarser
+chip grid raises the drop and must be checked at the chip level.
+
+The block is a single level with no hardened partition inside it, so the flat timing
+of the block is the ``signoff`` timing run itself, and no separate flat analysis is
+made.
+
 Budgets
 -------
 

@@ -9,7 +9,8 @@ export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(FLOW_DIR)/pmx_func.sdc
-export PMX_SDC_FILE = $(SDC_FILE)
+# repair after the clock tree reads the functional constraints with scan_en free
+export PMX_SDC_FILE = $(FLOW_DIR)/pmx_flow.sdc
 
 # sram banks
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -62,7 +63,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+# scan chains are stitched by location once the cells have their global positions
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # timing repair
 # 20 ps of hold margin covers the spread between the flow's multi-corner view and one-corner sign-off

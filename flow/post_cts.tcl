@@ -1,7 +1,37 @@
 # bank clock pins
-# each bank pin joins the clock net of the nearest leaf buffer that drives registers, so the bank
-# is clocked with the registers beside it
+# each bank pin joins the clock net of the nearest leaf buffer that drives registers on the
+# bank's own, ungated clock, so the bank is clocked with the registers beside it
 set block [ord::get_db_block]
+
+# follows a clock buffer back through buffers and inverters to the net it started from, and
+# refuses one behind a clock gate
+proc pmx_on_root {inst root_name} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net == "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq $root_name || [llength [$net getBTerms]] > 0} {
+      return [expr {[$net getName] eq $root_name || [[lindex [$net getBTerms] 0] getName] eq $root_name}]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![regexp {^(BUF|CLKBUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -39,12 +69,18 @@ foreach entry $::pmx_bank_clock_pins {
   set best "NULL"
   set best_distance 0
   foreach leaf $leaves {
+    if {![pmx_on_root $leaf $root_net]} {
+      continue
+    }
     lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
     if {$best == "NULL" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best == "NULL"} {
+    utl::error FLW 925 "no leaf of $root_net found for $bank_name"
   }
   set leaf_net [[$best findITerm Y] getNet]
   $pin connect $leaf_net

@@ -328,6 +328,193 @@ if {$plain_flops == 0 && $loose_enables == 0 && $scan_flops > 0} {
   fail "no scan flops"
 }
 
+# scan chains
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# chains are followed through buffers and inverters as well, because repair and hold fixing can put
+# them on the scan wires
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net == "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^SDFH} $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+set chain_position [dict create]
+set chains {}
+set broken_chains 0
+for {set k 0} {$k < 8} {incr k} {
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set chain {}
+  lappend chains {}
+  if {$scan_in == "NULL" || [$block findBTerm "scan_out\[$k\]"] == "NULL"} {
+    fail "scan_in\[$k\] or scan_out\[$k\] is missing"
+    incr broken_chains
+    continue
+  }
+  set net [$scan_in getNet]
+  set where "scan_in\[$k\]"
+  set complete 0
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $k: $where feeds [llength $loads] scan loads, not one"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      if {$load ne "scan_out\[$k\]"} {
+        fail "chain $k ends on $load"
+        break
+      }
+      set complete 1
+      break
+    }
+    set name [$load getName]
+    if {[dict exists $chain_position $name]} {
+      fail "chain $k: $name already stands in chain [lindex [dict get $chain_position $name] 0]"
+      break
+    }
+    dict set chain_position $name [list $k [llength $chain]]
+    lappend chain $load
+    set net [[$load findITerm QN] getNet]
+    set where $name
+  }
+  if {!$complete} {
+    incr broken_chains
+  }
+  lset chains $k $chain
+}
+if {$broken_chains == 0} {
+  pass "8 scan chains from scan_in to scan_out"
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $chain_position [$inst getName]]} {
+    incr unchained
+    if {$unchained <= 5} {
+      fail "[$inst getName] is in no scan chain"
+    }
+  }
+}
+if {$unchained == 0 && $scan_flops > 0} {
+  pass "every scan flop in exactly one chain"
+} elseif {$unchained > 5} {
+  fail "$unchained scan flops in no chain"
+}
+
+# chains 0 to 6 on clk, chain 7 on clk_cfg
+set core_lengths {}
+for {set k 0} {$k < 8} {incr k} {
+  set chain [lindex $chains $k]
+  set clock [expr {$k < 7 ? "clk" : "clk_cfg"}]
+  set foreign 0
+  foreach flop $chain {
+    if {[clock_port [[$flop findITerm CLK] getNet]] ne $clock} {
+      incr foreign
+    }
+  }
+  if {$foreign > 0} {
+    fail "chain $k: $foreign of [llength $chain] flops not clocked by $clock"
+  }
+  if {$k < 7} {
+    lappend core_lengths [llength $chain]
+  }
+}
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+if {$longest - $shortest <= 1 && $shortest > 0} {
+  pass "chains 0 to 6 hold $shortest to $longest flops, chain 7 holds [llength [lindex $chains 7]]"
+} else {
+  fail "chains 0 to 6 hold $shortest to $longest flops"
+}
+
+# synchronizers
+# a synchronizer flop is named path.stage\[bit\]\[stage\], or path.stage\[stage\] for one bit
+set lanes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] &&
+      [regexp {^(.+)\.stage((?:\\?\[[0-9]+\\?\])+)(\$.*)?$} $name -> path indices]} {
+    set indices [regexp -all -inline {[0-9]+} $indices]
+    dict set lanes [join [list $path {*}[lrange $indices 0 end-1]] /] [lindex $indices end] $name
+  }
+}
+set misplaced_stages 0
+dict for {lane stages} $lanes {
+  set previous ""
+  for {set stage 0} {$stage < [dict size $stages]} {incr stage} {
+    if {![dict exists $stages $stage] || ![dict exists $chain_position [dict get $stages $stage]]} {
+      incr misplaced_stages
+      fail "synchronizer $lane stage $stage is missing or in no chain"
+      break
+    }
+    lassign [dict get $chain_position [dict get $stages $stage]] k position
+    if {$stage > 0 && [list $k $position] ne [list [lindex $previous 0] [expr {[lindex $previous 1] + 1}]]} {
+      incr misplaced_stages
+      fail "synchronizer $lane stage $stage does not follow stage [expr {$stage - 1}]"
+    }
+    if {$stage == 0 && $position == [llength [lindex $chains $k]] - 1} {
+      incr misplaced_stages
+      fail "chain $k ends on the first stage of synchronizer $lane"
+    }
+    set previous [list $k $position]
+  }
+}
+if {[dict size $lanes] == 0} {
+  fail "no synchronizer flops found"
+} elseif {$misplaced_stages == 0} {
+  pass "[dict size $lanes] synchronizers in stage order, none ending a chain on its first stage"
+}
+
 # output registers
 set west_registers 0
 foreach bterm [$block getBTerms] {

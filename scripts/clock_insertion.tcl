@@ -1,0 +1,161 @@
+# Insertion delay and skew of clk at one corner, over every scan flop, every clock gate and the
+# four bank clock pins. Run once a corner, each in a session of its own:
+#   PMX_CORNER=SS openroad -exit -no_init -no_splash scripts/clock_insertion.tcl
+# PMX_DB and PMX_SPEF name the routed database and its parasitics; PMX_SPEF=placement estimates them
+# from placement instead, for a database before routing. The script exits with status 1 when a
+# limit is missed, a sink has no clock arrival or an input is missing.
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set results $project/build/flow/results/asap7/pmx/base
+set database $results/6_final.odb
+set parasitics $results/6_final.spef
+set corner SS
+foreach {variable name} {PMX_DB database PMX_SPEF parasitics PMX_CORNER corner} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set bank_count 4
+
+proc stop {message} {
+  puts "CLOCK FAIL: $message"
+  exit 1
+}
+
+# libraries of the corner
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+if {![dict exists {SS 1 TT 1 FF 1} $corner]} {
+  stop "unknown corner $corner"
+}
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach pattern [list asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib* ] {
+    foreach file [glob -nocomplain $library_dir/$pattern] {
+      if {[string match *SIMPLE_RVT_FF_nldm_250407* $file]} {
+        continue
+      }
+      lappend libraries $file
+    }
+  }
+}
+lappend libraries $library_dir/fakeram7_64x256.lib
+if {[llength $libraries] != 16} {
+  stop "expected 16 Liberty files at $corner, found [llength $libraries]"
+}
+set inputs [list $database {*}$libraries]
+if {$parasitics ne "placement"} {
+  lappend inputs $parasitics
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    stop "missing $file"
+  }
+}
+
+foreach file $libraries {
+  read_liberty $file
+}
+read_db $database
+if {$parasitics eq "placement"} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $parasitics
+}
+set ::clock_tree_built 1
+read_sdc $project/flow/pmx_func.sdc
+set_propagated_clock [all_clocks]
+
+# sinks of clk
+set block [ord::get_db_block]
+set sinks {}
+set counts [dict create flop 0 gate 0 bank 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDFH} $master]} {
+    set kind flop
+    set pin_name CLK
+  } elseif {[regexp {^ICG} $master]} {
+    set kind gate
+    set pin_name CLK
+  } elseif {[[$inst getMaster] isBlock]} {
+    set kind bank
+    set pin_name clk
+  } else {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+  if {[llength $pin] == 0} {
+    stop "[$inst getName] has no $pin_name pin in timing"
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    stop "[$inst getName]/$pin_name has no clock"
+  }
+  if {[get_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  lappend sinks [list $kind [$inst getName] $pin]
+  dict incr counts $kind
+}
+if {[dict get $counts bank] != $bank_count} {
+  stop "[dict get $counts bank] bank clock pins on clk, expected $bank_count"
+}
+if {[dict get $counts flop] == 0 || [dict get $counts gate] == 0} {
+  stop "no flops or no clock gates found on clk"
+}
+
+# arrivals
+set latest 0
+set earliest 1e9
+set latest_sink ""
+set earliest_sink ""
+foreach kind {flop gate bank} {
+  dict set kind_latest $kind 0
+  dict set kind_earliest $kind 1e9
+}
+foreach sink $sinks {
+  lassign $sink kind name pin
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    stop "$name has no clock arrival"
+  }
+  if {$late > $latest} {
+    set latest $late
+    set latest_sink $name
+  }
+  if {$early < $earliest} {
+    set earliest $early
+    set earliest_sink $name
+  }
+  dict set kind_latest $kind [expr {max([dict get $kind_latest $kind], $late)}]
+  dict set kind_earliest $kind [expr {min([dict get $kind_earliest $kind], $early)}]
+}
+set skew [expr {$latest - $earliest}]
+
+puts "corner $corner, [llength $sinks] sinks of clk ([dict get $counts flop] flops,\
+  [dict get $counts gate] clock gates, [dict get $counts bank] bank clock pins)"
+foreach kind {flop gate bank} {
+  puts [format "  %-5s insertion %6.1f to %6.1f ps" $kind [dict get $kind_earliest $kind] \
+    [dict get $kind_latest $kind]]
+}
+puts [format "insertion %.1f ps at %s (limit %.0f)" $latest $latest_sink $insertion_limit]
+puts [format "skew %.1f ps, earliest %.1f ps at %s (limit %.0f)" $skew $earliest $earliest_sink $skew_limit]
+
+set failed 0
+if {$latest > $insertion_limit} {
+  puts "CLOCK FAIL: insertion over the limit"
+  set failed 1
+}
+if {$skew > $skew_limit} {
+  puts "CLOCK FAIL: skew over the limit"
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "CLOCK PASS $corner"
