@@ -127,3 +127,35 @@ early: place
 	signoff run signoff/pmx.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 ci: bench xcheck xcheck-bad flow-ci early
+
+# own checks on the routed design, beside the signoff command
+.PHONY: signoff scan-shift clock-insertion check-cells check-routed
+
+scan-shift: final
+	scripts/scan_shift.py $(RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+
+# insertion delay and skew are a hand-off figure: one session a corner
+clock-insertion: final
+	status=0; for corner in SS TT FF; do \
+		PMX_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
+			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
+		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
+	done; exit $$status
+
+check-cells: final
+	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+
+check-routed: final
+	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# the whole sign-off: the command, then every own script; all run, and any failure fails the target
+signoff: final
+	status=0; \
+	signoff run signoff/pmx.toml --out build/signoff/pmx -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-bad || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory clock-insertion || status=1; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	exit $$status

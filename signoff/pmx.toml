@@ -2,6 +2,10 @@ include = "signoff/pmx.limits.toml"
 design = "design.json"
 patience = 4
 
+# the chip's M8 and M9 grid lands on the block's M7 straps
+# power sources: written by scripts/power_sources.tcl from the routed database
+# power sources end
+
 [files]
 synth = "build/flow/results/asap7/pmx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pmx/base/6_final.odb"
@@ -49,6 +53,13 @@ name = "cfg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# the scan ports reach the chip's test controller through the cluster's repeaters, with half a core
+# period on each side in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 # drivers and loads: the adjacent viewport-transform neighbor drives through a BUFx4 over
 # a short wire, the cross-cluster rasterizer link through a BUFx8 repeater into a longer one
