@@ -63,10 +63,21 @@ set_input_delay {*}$config_clock -min 0 $config_inputs
 set_output_delay {*}$config_clock -max 2000 $config_outputs
 set_output_delay {*}$config_clock -min 0 $config_outputs
 
-set_input_delay {*}$core_clock -max 500 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 500 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
+# chains 0 to 6 shift on clk and chain 7 on clk_cfg, so each chain's ports are timed on its clock
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set config_scan_input [get_ports {scan_in[7]}]
+set config_scan_output [get_ports {scan_out[7]}]
+
+set_input_delay {*}$core_clock -max 500 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 500 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+
+set_input_delay {*}$config_clock -max 500 $config_scan_input
+set_input_delay {*}$config_clock -min 0 $config_scan_input
+set_output_delay {*}$config_clock -max 500 $config_scan_output
+set_output_delay {*}$config_clock -min 0 $config_scan_output
 
 # each reset pin gets a zero delay on its own clock, so that the paths to the synchronizers count as
 # constrained, and the bound below replaces the clock's check

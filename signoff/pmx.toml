@@ -76,3 +76,36 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# crossings
+# the configuration port is a four-phase handshake: the request crosses into clk and the
+# acknowledge into clk_cfg, each through two flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_ack", "u_cfg.request_cfg"]
+reason = "handshake request and acknowledge of the configuration port, two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage"]
+reason = "the core reset passes a synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg_core_sync.stage", "u_rst_cfg_sync.stage"]
+reason = "the configuration reset passes a synchronizer on each clock"
+
+# the access fields are captured on clk_cfg before the request rises and are loaded on clk by the
+# request's synchronized rising edge; the read data is loaded before the acknowledge rises and
+# sampled on clk_cfg by the acknowledge's synchronized rising edge
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.write_cfg", "u_cfg.addr_cfg", "u_cfg.wdata_cfg"]
+reason = "held by the handshake, loaded when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.read_hold"]
+reason = "held by the handshake, loaded when the synchronized acknowledge rises"
