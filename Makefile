@@ -29,7 +29,7 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell flow/design_files.py design.json
 SYNTH_INPUTS := design.json flow/design_files.py flow/config.mk flow/pmx_func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/pmx_flow.sdc
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(MAKEOVERRIDES)

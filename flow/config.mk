@@ -9,8 +9,7 @@ export PLATFORM = asap7
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(FLOW_DIR)/design_files.py $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(FLOW_DIR)/pmx_func.sdc
-# repair after the clock tree reads the functional constraints with scan_en free
-export PMX_SDC_FILE = $(FLOW_DIR)/pmx_flow.sdc
+export PMX_SDC_FILE = $(SDC_FILE)
 
 # sram banks
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib

@@ -5,11 +5,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # mode
-# the flow's repair reads this file with scan_en left free, so that it also sees the shift paths
-if {![info exists ::pmx_scan_free]} {
-  # scan shift is off in functional mode, so the scan flops take D and the clock gates follow their enables
-  set_case_analysis 0 [get_ports scan_en]
-}
+# scan shift is off in functional mode, so the scan flops take D and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 # the vertex and face links come from the adjacent viewport-transform partition over a short wire, while
