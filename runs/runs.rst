@@ -39,3 +39,23 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 14,695 (synthesis)
      - 74,865
+   * - place-3
+     - a9858ce, flow 3736b6d
+     - placement, chains stitched
+     - -212.9
+     - -22.1
+     - -7.8
+     - not run
+     - not run
+     - 15,918 (floorplan, after the swap)
+     - 72,082
+   * - cts-1
+     - 3736b6d
+     - clock tree and repair
+     - -143.1 (repair stopped)
+     - not reported
+     - -166.7 (bank inputs), 11,712 endpoints
+     - not run
+     - not run
+     - stopped at the buffer limit
+     - not reported
