@@ -7,39 +7,45 @@ quads and point-sprite quads to the rasterizer in API order over a credited link
 is one hardened partition on ASAP7 at 1.0 GHz with four `fakeram7_64x256` banks,
 instantiated twelve times on the chip.
 
-![placement](runs/place-1.png)
+![placement](runs/place-3.png)
 
-**Status: not signed off.** The RTL is complete at full size and passes its bench;
-the design is placed, but placed timing misses by 256 ps at SS and nothing is routed
-yet.
+**Status: not signed off.** The RTL is complete at full size and passes its bench,
+mutation and coverage checks. The design is placed with its scan chains stitched, but
+placed timing misses by 213 ps at SS, and the clock tree, routing and GDS are still in
+progress (see `runs/`). No complete `signoff` run exists yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | WNS -255.6 ps after placement (estimated parasitics) | run place-1, commit a93ccce |
-| Hold at FF | WNS >= 0 | -0.7 ps after placement, before the clock tree | run place-1 |
-| Configuration clock | 5.0 ns | met after placement (worst slack 2.8 ns on `cfg_rdata`) | run place-1 |
-| Scan shift | 10 ns | not measured | |
-| Clock insertion, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
-| Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates` |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | WNS -212.9 ps after placement, before repair (estimated parasitics) | run place-3 (RTL a9858ce, flow 3736b6d) |
+| Hold at FF | WNS >= 0 | -7.8 ps after placement, before the tree | run place-3 |
+| Configuration clock | 5.0 ns | met after placement | run place-3 |
+| Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation; shift timing not run | run place-3, `scripts/scan_shift.py` |
+| Clock insertion, skew | 350 ps, 80 ps | not measured (no routed tree yet) | |
+| Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit d66d38f |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates` |
-| First-primitive latency | <= 28 cycles | 18 | bench `test=rates` |
-| Placed cells | about 50,000 | 76,158 at `VRF_ENTRIES` = 16 | run place-1 |
-| SLVT share | <= 32% | 12.2% | run place-1 |
-| Starting utilization | 48% | 48.3% after the scan swap | run place-1 |
-| Outline | 1.6:1 | core 229.4 x 143.1 um (1.603) | run place-1 |
+| First-primitive latency | <= 28 cycles | 22 | bench `test=rates` |
+| Placed cells | about 50,000 | 72,082 at `VRF_ENTRIES` = 12 | run place-3, `scripts/check_cells.tcl` |
+| SLVT share | <= 32% | 10.7% | run place-3 |
+| Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
+| Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Static IR drop | <= 3% | not measured | |
+| Coverage, lines and branches | >= 90% | passes (`signoff` coverage, 3 of 3) | commit a9858ce |
+| Mutants | 26 of 30, 14 of 20 | passes (`signoff` mutants, 2 of 2) | commit a9858ce |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the bit-exact reference model and its cases, the
-two protocol models (`make model`), the full RTL, the bench's nine runs on the RTL,
-the constraints of both modes, and the flow through placement with the floorplan and
-scan targets held by `scripts/check_floorplan.tcl`.
+two protocol models (`make model`), the full RTL, the bench's nine runs, coverage and
+mutants, the four-state reset check, the constraints of both modes with their crossing
+entries, the flow through placement with stitched scan chains, and the floorplan, chain
+and early `signoff` checks on the placed design.
 
-Open, each listed in `signoff/pending`: placed timing, the placed cell count, and
-everything from the clock tree on (routing, GDS, a whole `signoff` run, coverage,
-mutants, gate-level runs, scan chains). The locked planned size of 100,000 cells
-differs from the specification's estimate of about 50,000 and is listed there too.
+Open, each listed in `signoff/pending`: setup timing (the setup unit's slope products and
+the lanes' pick stage), the placed cell count, the hold of the shift paths, and everything
+from the clock tree on: routing, GDS, a complete `signoff` run in both modes, insertion
+delay and skew, IR drop. RTL freeze is not declared, because the timing misses call for
+further RTL changes. The locked planned size of 100,000 cells differs from the
+specification's estimate of about 50,000 and is listed too.
 
 ## Tools
 
@@ -52,8 +58,14 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and, for
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design and bench checks, the flow through placement, the early check and the floorplan check |
-| `make place` | Synthesis, scan swap, floorplan, grid and placement in `build/flow` |
+| `make ci` | The test command: `signoff` lock, design, bench and mutant checks, the four-state check, the flow through placement with its checks, and the early check |
+| `make place` | Synthesis, scan swap, floorplan, grid, placement and scan stitching in `build/flow` |
+| `make final` | Clock tree, routing, fill, final report and GDS |
+| `make signoff` | `make final`, then the complete `signoff` run and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks |
+| `make clock-insertion` | Insertion delay and skew over every flop, clock gate and bank clock pin, one corner a session |
 | `make model` | The Murphi models of link ordering and the reorder buffer |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make xcheck` | Four-state Icarus run: no control output unknown after reset |
+
+The feed points of the chip's grid in `signoff/pmx.toml` are written from the routed
+database by `scripts/power_sources.tcl`.
