@@ -102,7 +102,8 @@ by their plusargs.
      - moderate
      - Stitching keeps each synchronizer's stages in order and never ends a chain on a
        first stage.
-     - ``signoff`` crossings after layout; the floorplan and scan target check
+     - The chain check in ``scripts/check_floorplan.tcl`` and ``signoff`` crossings, both
+       passing on run place-3's database; the shift simulation flushes every chain
    * - R12
      - The core was sized from the synthesized area, but the swap to scan flops adds
        about 0.073 um\ :sup:`2` a flop, so the floorplan started near 51%.
