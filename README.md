@@ -29,8 +29,8 @@ progress (see `runs/`). No complete `signoff` run exists yet.
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Static IR drop | <= 3% | not measured | |
-| Coverage, lines and branches | >= 90% | passes (`signoff` coverage, 3 of 3) | commit a9858ce |
-| Mutants | 26 of 30, 14 of 20 | passes (`signoff` mutants, 2 of 2) | commit a9858ce |
+| Coverage, lines and branches | >= 90% | passes (`signoff` coverage, 3 of 3) | commit d66d38f (RTL a9858ce) |
+| Mutants | 26 of 30, 14 of 20 | passes (`signoff` mutants, 2 of 2), no survivor | commit d66d38f (RTL a9858ce) |
 
 ## Closed and open
 
