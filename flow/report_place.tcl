@@ -12,9 +12,17 @@ foreach {corner view} {slow SS fast FF} {
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
 }
-read_db $results/3_place.odb
-read_sdc $results/3_place.sdc
+# PMX_STAGE names a later database, such as 4_cts, whose clocks are then propagated
+set stage 3_place
+if {[info exists ::env(PMX_STAGE)]} {
+  set stage $::env(PMX_STAGE)
+}
+read_db $results/$stage.odb
+read_sdc $results/$stage.sdc
 source $platform/setRC.tcl
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # slack by corner

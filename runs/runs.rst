@@ -59,3 +59,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - stopped at the buffer limit
      - not reported
+   * - cts-2
+     - 989134a
+     - clock tree and repair
+     - -147.2
+     - -16.0
+     - -66.3 (scan inputs), 689 endpoints
+     - not run
+     - not run
+     - 10,873 standard cells
+     - 78,566 instances
