@@ -69,3 +69,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 10,873 standard cells
      - 78,566 instances
+   * - grt-1
+     - 989134a
+     - global route
+     - repair running at the stop
+     - not reported
+     - not reported
+     - 0
+     - not run
+     - 10,873 standard cells
+     - 78,566 instances
