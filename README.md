@@ -10,17 +10,18 @@ instantiated twelve times on the chip.
 ![placement](runs/place-3.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes its bench,
-mutation and coverage checks. The design is placed with its scan chains stitched, but
-placed timing misses by 213 ps at SS, and the clock tree, routing and GDS are still in
-progress (see `runs/`). No complete `signoff` run exists yet.
+mutation and coverage checks. The design is placed with its scan chains stitched, has a
+clock tree and routes globally without overflow, but setup misses by 147 ps at SS and
+hold by 66 ps at FF after the tree. Detailed routing, GDS and a complete `signoff` run
+have not been made (see `runs/`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | WNS -212.9 ps after placement, before repair (estimated parasitics) | run place-3 (RTL a9858ce, flow 3736b6d) |
-| Hold at FF | WNS >= 0 | -7.8 ps after placement, before the tree | run place-3 |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | WNS -147.2 ps after the tree and repair (placement parasitics); -212.9 ps at placement | runs cts-2 and place-3 (RTL a9858ce, flow 989134a) |
+| Hold at FF | WNS >= 0 | -66.3 ps after the tree, 689 endpoints, scan inputs | run cts-2 |
 | Configuration clock | 5.0 ns | met after placement | run place-3 |
 | Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation; shift timing not run | run place-3, `scripts/scan_shift.py` |
-| Clock insertion, skew | 350 ps, 80 ps | not measured (no routed tree yet) | |
+| Clock insertion, skew | 350 ps, 80 ps | 480.4 ps, 267.1 ps at SS; 340.3 ps, 188.7 ps at FF (before routing, placement parasitics) | run cts-2, `scripts/clock_insertion.tcl` |
 | Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit d66d38f |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates` |
 | First-primitive latency | <= 28 cycles | 22 | bench `test=rates` |
@@ -28,6 +29,7 @@ progress (see `runs/`). No complete `signoff` run exists yet.
 | SLVT share | <= 32% | 10.7% | run place-3 |
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
+| Global-route overflow | none | none, 739 mm of wire | run grt-1 |
 | Static IR drop | <= 3% | not measured | |
 | Coverage, lines and branches | >= 90% | passes (`signoff` coverage, 3 of 3) | commit d66d38f (RTL a9858ce) |
 | Mutants | 26 of 30, 14 of 20 | passes (`signoff` mutants, 2 of 2), no survivor | commit d66d38f (RTL a9858ce) |
@@ -41,9 +43,9 @@ entries, the flow through placement with stitched scan chains, and the floorplan
 and early `signoff` checks on the placed design.
 
 Open, each listed in `signoff/pending`: setup timing (the setup unit's slope products and
-the lanes' pick stage), the placed cell count, the hold of the shift paths, and everything
-from the clock tree on: routing, GDS, a complete `signoff` run in both modes, insertion
-delay and skew, IR drop. RTL freeze is not declared, because the timing misses call for
+the lanes' pick stage), the placed cell count, hold on the scan inputs, the clock tree's
+insertion delay and skew, and detailed routing, GDS, a complete `signoff` run in both
+modes and IR drop, none of which has run. RTL freeze is not declared, because the timing misses call for
 further RTL changes. The locked planned size of 100,000 cells differs from the
 specification's estimate of about 50,000 and is listed too.
 
