@@ -14,7 +14,12 @@ M7, eight threads. It routed 88,612 nets in 6.5 minutes with no overflow on any 
     Total          4386435       1045200           23.83%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 739286 um
 
-The flow's repair on global-route parasitics was still running when the session stopped,
-so no slack at global route is reported. Detailed routing, fill, GDS and the complete
+On global-route parasitics the flow's timing before its repair was a setup WNS of
+-176.9 ps at SS over 683 endpoints, worst again at setup's slope digit products::
+
+    [INFO RSZ-0094] Found 683 endpoints with setup violations.
+       0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -176.860 | -62811.8 | -36235.8 | 683 | u_setup.slope_low_12\[38\]$_DFF_P_/D
+
+That repair was still running when the session stopped, so no slack after it is reported. Detailed routing, fill, GDS and the complete
 ``signoff`` run were not started: the timing misses of cts-2 (setup -147 ps at SS, hold
 -66 ps at FF) are not close enough to met to justify detailed routing yet.

@@ -71,8 +71,8 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - 78,566 instances
    * - grt-1
      - 989134a
-     - global route
-     - repair running at the stop
+     - global route, before its repair
+     - -176.9
      - not reported
      - not reported
      - 0
