@@ -41,6 +41,8 @@ Clock tree (``scripts/clock_insertion.tcl`` with ``PMX_SPEF=placement``, before 
 
     SS: flops 340.2 to 480.4 ps, gates 213.3 to 391.4 ps, banks 380.6 to 457.3 ps
         insertion 480.4 ps (limit 350), skew 267.1 ps (limit 80)
+    TT: flops 265.9 to 390.6 ps, gates 173.8 to 310.5 ps, banks 301.2 to 361.3 ps
+        insertion 390.6 ps, skew 216.7 ps
     FF: flops 225.0 to 340.3 ps, gates 151.6 to 264.9 ps, banks 255.1 to 307.1 ps
         insertion 340.3 ps, skew 188.7 ps
 

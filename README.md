@@ -21,7 +21,7 @@ have not been made (see `runs/`).
 | Hold at FF | WNS >= 0 | -66.3 ps after the tree, 689 endpoints, scan inputs | run cts-2 |
 | Configuration clock | 5.0 ns | met after placement | run place-3 |
 | Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation; shift timing not run | run place-3, `scripts/scan_shift.py` |
-| Clock insertion, skew | 350 ps, 80 ps | 480.4 ps, 267.1 ps at SS; 340.3 ps, 188.7 ps at FF (before routing, placement parasitics) | run cts-2, `scripts/clock_insertion.tcl` |
+| Clock insertion, skew | 350 ps, 80 ps | 480.4 ps, 267.1 ps at SS; 390.6 ps, 216.7 ps at TT; 340.3 ps, 188.7 ps at FF (before routing, placement parasitics) | run cts-2, `scripts/clock_insertion.tcl` |
 | Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit d66d38f |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates` |
 | First-primitive latency | <= 28 cycles | 22 | bench `test=rates` |
