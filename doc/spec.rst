@@ -20,8 +20,13 @@ later lane 0 reads vertex 2, after which the face holds no slot. Setup snaps the
 coordinates, forms the exact signed area and decides facing, culling and mode six
 cycles after issue. Dispatch then allocates reorder slots to the primitives that the
 face emits. Setup goes on to compute the depth slope and the bias, which reaches the
-lanes fifteen cycles after issue. Each lane holds the face's operands in a queue until
+lanes sixteen cycles after issue. Each lane holds the face's operands in a queue until
 its bias arrives, then builds its primitives and writes them into the reorder buffer.
+A queue has eight entries, indexed by the low three bits of the face id. The entry of
+a face is read in the sixteenth cycle after its issue, and the face eight places later
+is issued sixteen cycles after it at the earliest and writes the entry in its own
+first cycle after issue, so setup may grow by one more stage before the entries must
+grow.
 The buffer drains in slot order, which is API order, two primitives a cycle, as
 credits allow.
 
@@ -66,22 +71,22 @@ Cycles are counted from the edge at which the face is accepted on the face link.
      - 3
      - 11
    * - Slopes
-     - 3
-     - 14
+     - 4
+     - 15
    * - Bias
      - 2
-     - 16
+     - 17
    * - Expansion and bias join
-     - 3
-     - 19
+     - 4
+     - 21
    * - Buffer write and read, or bypass
      - 2
-     - 21
+     - 23
    * - Output register
      - 1
-     - 22
+     - 24
 
-The budget is 28 cycles, which leaves 6 cycles for pipelining that placement may call
+The budget is 28 cycles, which leaves 4 cycles for pipelining that placement may call
 for. The measured figure is given in the README with the run that made it.
 
 Memories

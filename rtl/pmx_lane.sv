@@ -65,8 +65,8 @@ module pmx_lane #(
   endfunction
 
   // abs(dy) > abs(dx) holds when (dx + dy) and (dx - dy) are nonzero with opposite signs.
-  // each vertex's x + y and x - y are formed as the face is picked, so that the signs
-  // need only one comparison each.
+  // each vertex's x + y and x - y are formed in the stage after the pick, so that the
+  // signs need only one comparison each.
   function automatic logic [25:0] vertex_sum(input logic [47:0] vertex);
     vertex_sum = {{2{vertex[23]}}, vertex[23:0]} + {{2{vertex[47]}}, vertex[47:24]};
   endfunction
@@ -300,12 +300,6 @@ module pmx_lane #(
   logic [79:0] pick_first;
   logic [71:0] pick_second;
   logic [79:0] pick_third;
-  logic [25:0] pick_first_sum;
-  logic [25:0] pick_first_difference;
-  logic [25:0] pick_second_sum;
-  logic [25:0] pick_second_difference;
-  logic [25:0] pick_third_sum;
-  logic [25:0] pick_third_difference;
 
   pmx_clock_gate u_pick_gate (
     .clk         (clk),
@@ -327,12 +321,6 @@ module pmx_lane #(
     pick_first <= entry_first[bias_index];
     pick_second <= entry_second[bias_index];
     pick_third <= entry_third[bias_index];
-    pick_first_sum <= vertex_sum(entry_first[bias_index][47:0]);
-    pick_first_difference <= vertex_difference(entry_first[bias_index][47:0]);
-    pick_second_sum <= vertex_sum(entry_second[bias_index][47:0]);
-    pick_second_difference <= vertex_difference(entry_second[bias_index][47:0]);
-    pick_third_sum <= vertex_sum(entry_third[bias_index][47:0]);
-    pick_third_difference <= vertex_difference(entry_third[bias_index][47:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -343,12 +331,80 @@ module pmx_lane #(
     end
   end
 
+  // sum stage, vertex sums and biased depths of the picked face
+  logic        sum_clk;
+  logic        sum_valid;
+  logic        sum_bias_negative;
+  logic [11:0] sum_tag;
+  logic [1:0]  sum_provoking;
+  logic [1:0]  sum_kind;
+  logic        sum_back;
+  logic        sum_has_a;
+  logic        sum_has_b;
+  logic [7:0]  sum_slot_a;
+  logic [7:0]  sum_slot_b;
+  logic [47:0] sum_first_xy;
+  logic [7:0]  sum_first_size;
+  logic [47:0] sum_second_xy;
+  logic [47:0] sum_third_xy;
+  logic [7:0]  sum_third_size;
+  logic [24:0] sum_first_depth;
+  logic [24:0] sum_second_depth;
+  logic [24:0] sum_third_depth;
+  logic [25:0] sum_first_sum;
+  logic [25:0] sum_first_difference;
+  logic [25:0] sum_second_sum;
+  logic [25:0] sum_second_difference;
+  logic [25:0] sum_third_sum;
+  logic [25:0] sum_third_difference;
+
+  pmx_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (core_reset || pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_bias_negative <= pick_bias[24];
+    sum_tag <= pick_tag;
+    sum_provoking <= pick_provoking;
+    sum_kind <= pick_kind;
+    sum_back <= pick_back;
+    sum_has_a <= pick_has_a;
+    sum_has_b <= pick_has_b;
+    sum_slot_a <= pick_slot_a;
+    sum_slot_b <= pick_slot_b;
+    sum_first_xy <= pick_first[47:0];
+    sum_first_size <= pick_first[79:72];
+    sum_second_xy <= pick_second[47:0];
+    sum_third_xy <= pick_third[47:0];
+    sum_third_size <= pick_third[79:72];
+    sum_first_depth <= depth_sum(pick_first[71:48], pick_bias[23:0]);
+    sum_second_depth <= depth_sum(pick_second[71:48], pick_bias[23:0]);
+    sum_third_depth <= depth_sum(pick_third[71:48], pick_bias[23:0]);
+    sum_first_sum <= vertex_sum(pick_first[47:0]);
+    sum_first_difference <= vertex_difference(pick_first[47:0]);
+    sum_second_sum <= vertex_sum(pick_second[47:0]);
+    sum_second_difference <= vertex_difference(pick_second[47:0]);
+    sum_third_sum <= vertex_sum(pick_third[47:0]);
+    sum_third_difference <= vertex_difference(pick_third[47:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= pick_valid;
+    end
+  end
+
   // edge of primitive a, v0 to v1 (v1 to v2 in lane 1), and of primitive b, v2 to v0
   logic [3:0] signs_a;
   logic [3:0] signs_b;
 
-  assign signs_a = edge_signs(pick_first_sum, pick_first_difference, pick_second_sum, pick_second_difference);
-  assign signs_b = HAS_THIRD ? edge_signs(pick_third_sum, pick_third_difference, pick_first_sum, pick_first_difference) : 4'd0;
+  assign signs_a = edge_signs(sum_first_sum, sum_first_difference, sum_second_sum, sum_second_difference);
+  assign signs_b = HAS_THIRD ? edge_signs(sum_third_sum, sum_third_difference, sum_first_sum, sum_first_difference) : 4'd0;
 
   // stage 1, face operands with biased depths
   logic        stage1_clk;
@@ -376,31 +432,31 @@ module pmx_lane #(
 
   pmx_clock_gate u_stage1_gate (
     .clk         (clk),
-    .enable      (core_reset || pick_valid),
+    .enable      (core_reset || sum_valid),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_tag <= pick_tag;
-    stage1_provoking <= pick_provoking;
-    stage1_kind <= pick_kind;
-    stage1_back <= pick_back;
-    stage1_has_a <= pick_has_a;
-    stage1_has_b <= pick_has_b;
-    stage1_slot_a <= pick_slot_a;
-    stage1_slot_b <= pick_slot_b;
+    stage1_tag <= sum_tag;
+    stage1_provoking <= sum_provoking;
+    stage1_kind <= sum_kind;
+    stage1_back <= sum_back;
+    stage1_has_a <= sum_has_a;
+    stage1_has_b <= sum_has_b;
+    stage1_slot_a <= sum_slot_a;
+    stage1_slot_b <= sum_slot_b;
     stage1_signs_a <= signs_a;
     stage1_signs_b <= signs_b;
-    stage1_bias_negative <= pick_bias[24];
-    stage1_first_xy <= pick_first[47:0];
-    stage1_first_sum <= depth_sum(pick_first[71:48], pick_bias[23:0]);
-    stage1_first_size <= pick_first[79:72];
-    stage1_second_xy <= pick_second[47:0];
-    stage1_second_sum <= depth_sum(pick_second[71:48], pick_bias[23:0]);
-    stage1_third_xy <= pick_third[47:0];
-    stage1_third_sum <= depth_sum(pick_third[71:48], pick_bias[23:0]);
-    stage1_third_size <= pick_third[79:72];
+    stage1_bias_negative <= sum_bias_negative;
+    stage1_first_xy <= sum_first_xy;
+    stage1_first_sum <= sum_first_depth;
+    stage1_first_size <= sum_first_size;
+    stage1_second_xy <= sum_second_xy;
+    stage1_second_sum <= sum_second_depth;
+    stage1_third_xy <= sum_third_xy;
+    stage1_third_sum <= sum_third_depth;
+    stage1_third_size <= sum_third_size;
   end
 
   logic [23:0] stage1_first_z;
@@ -417,7 +473,7 @@ module pmx_lane #(
       stage1_first <= 1'b0;
       stage1_second <= 1'b0;
     end else begin
-      stage1_first <= pick_valid;
+      stage1_first <= sum_valid;
       stage1_second <= HAS_THIRD && stage1_first && stage1_has_a && stage1_has_b;
     end
   end

@@ -63,21 +63,21 @@ module pmx_setup (
   endfunction
 
   // valid pipeline
-  logic [16:2] stage_valid;
-  logic [16:2] stage_enter;
-  logic [16:2] stage_clk;
+  logic [17:2] stage_valid;
+  logic [17:2] stage_enter;
+  logic [17:2] stage_clk;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[15:2], issue_valid};
+      stage_valid <= {stage_valid[16:2], issue_valid};
     end
   end
 
-  assign stage_enter = {stage_valid[15:2], issue_valid};
+  assign stage_enter = {stage_valid[16:2], issue_valid};
 
-  for (genvar n = 2; n <= 16; n++) begin : g_stage_gate
+  for (genvar n = 2; n <= 17; n++) begin : g_stage_gate
     pmx_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enter[n] | core_reset),
@@ -87,7 +87,7 @@ module pmx_setup (
   end
 
   assign decision_valid = stage_valid[7];
-  assign bias_valid = stage_valid[16];
+  assign bias_valid = stage_valid[17];
 
   // settings copies
   // the copies trail the settings by one cycle. a settings write completes only with
@@ -399,82 +399,99 @@ module pmx_setup (
     numerator_max_11 <= numerator_max_10;
   end
 
-  // slope partial products, one per reciprocal byte
+  // slope partial products, one per reciprocal nibble
   logic [3:0] face_id_12;
   logic offset_enable_12;
   logic area_zero_12;
   logic [6:0] slope_shift_12;
-  logic [39:0] slope_low_12;
-  logic [39:0] slope_high_12;
+  logic [35:0] slope_digit_12 [4];
 
   always_ff @(posedge stage_clk[12]) begin
     face_id_12 <= face_id_11;
     offset_enable_12 <= offset_enable_11;
     area_zero_12 <= area_zero_11;
     slope_shift_12 <= slope_shift_11;
-    slope_low_12 <= 40'(numerator_max_11) * 40'(reciprocal_11[7:0]);
-    slope_high_12 <= 40'(numerator_max_11) * 40'(reciprocal_11[15:8]);
+    for (int d = 0; d < 4; d++) begin
+      slope_digit_12[d] <= 36'(numerator_max_11) * 36'(reciprocal_11[4*d +: 4]);
+    end
   end
 
-  // slope product
+  // slope partial sums, one per reciprocal byte
   logic [3:0] face_id_13;
   logic offset_enable_13;
   logic area_zero_13;
   logic [6:0] slope_shift_13;
-  logic [47:0] slope_product_13;
+  logic [39:0] slope_low_13;
+  logic [39:0] slope_high_13;
 
   always_ff @(posedge stage_clk[13]) begin
     face_id_13 <= face_id_12;
     offset_enable_13 <= offset_enable_12;
     area_zero_13 <= area_zero_12;
     slope_shift_13 <= slope_shift_12;
-    slope_product_13 <= {slope_high_12, 8'd0} + 48'(slope_low_12);
+    slope_low_13 <= {slope_digit_12[1], 4'd0} + 40'(slope_digit_12[0]);
+    slope_high_13 <= {slope_digit_12[3], 4'd0} + 40'(slope_digit_12[2]);
+  end
+
+  // slope product
+  logic [3:0] face_id_14;
+  logic offset_enable_14;
+  logic area_zero_14;
+  logic [6:0] slope_shift_14;
+  logic [47:0] slope_product_14;
+
+  always_ff @(posedge stage_clk[14]) begin
+    face_id_14 <= face_id_13;
+    offset_enable_14 <= offset_enable_13;
+    area_zero_14 <= area_zero_13;
+    slope_shift_14 <= slope_shift_13;
+    slope_product_14 <= {slope_high_13, 8'd0} + 48'(slope_low_13);
   end
 
   // slope alignment and clamp
   logic [61:0] slope_aligned;
 
-  assign slope_aligned = {slope_product_13, 14'd0} >> slope_shift_13;
+  assign slope_aligned = {slope_product_14, 14'd0} >> slope_shift_14;
 
-  logic [3:0] face_id_14;
-  logic offset_enable_14;
-  logic [27:0] slope_14;
-
-  always_ff @(posedge stage_clk[14]) begin
-    face_id_14 <= face_id_13;
-    offset_enable_14 <= offset_enable_13;
-    if (area_zero_13) begin
-      slope_14 <= '0;
-    end else if (slope_aligned[61:28] != '0) begin
-      slope_14 <= '1;
-    end else begin
-      slope_14 <= slope_aligned[27:0];
-    end
-  end
-
-  // bias partial products, one per factor byte
   logic [3:0] face_id_15;
   logic offset_enable_15;
-  logic [35:0] factor_low_15;
-  logic signed [35:0] factor_high_15;
+  logic [27:0] slope_15;
 
   always_ff @(posedge stage_clk[15]) begin
     face_id_15 <= face_id_14;
     offset_enable_15 <= offset_enable_14;
-    factor_low_15 <= 36'(slope_14) * 36'(offset_factor[7:0]);
-    factor_high_15 <= 36'($signed({1'b0, slope_14})) * 36'($signed(offset_factor[15:8]));
+    if (area_zero_14) begin
+      slope_15 <= '0;
+    end else if (slope_aligned[61:28] != '0) begin
+      slope_15 <= '1;
+    end else begin
+      slope_15 <= slope_aligned[27:0];
+    end
+  end
+
+  // bias partial products, one per factor byte
+  logic [3:0] face_id_16;
+  logic offset_enable_16;
+  logic [35:0] factor_low_16;
+  logic signed [35:0] factor_high_16;
+
+  always_ff @(posedge stage_clk[16]) begin
+    face_id_16 <= face_id_15;
+    offset_enable_16 <= offset_enable_15;
+    factor_low_16 <= 36'(slope_15) * 36'(offset_factor[7:0]);
+    factor_high_16 <= 36'($signed({1'b0, slope_15})) * 36'($signed(offset_factor[15:8]));
   end
 
   // bias sum and clamp
   logic signed [44:0] bias_sum;
   logic signed [32:0] bias_scaled;
 
-  assign bias_sum = 45'(factor_high_15) * 45'sd256 + 45'($signed({1'b0, factor_low_15})) + 45'(units_rounded);
+  assign bias_sum = 45'(factor_high_16) * 45'sd256 + 45'($signed({1'b0, factor_low_16})) + 45'(units_rounded);
   assign bias_scaled = 33'(bias_sum >>> 12);
 
-  always_ff @(posedge stage_clk[16]) begin
-    bias_id <= face_id_15;
-    if (!offset_enable_15) begin
+  always_ff @(posedge stage_clk[17]) begin
+    bias_id <= face_id_16;
+    if (!offset_enable_16) begin
       bias_value <= '0;
     end else if (bias_scaled > 33'sd16777215) begin
       bias_value <= 25'h0ffffff;
