@@ -12,15 +12,19 @@ RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/pmx/$(FLOW_VARIANT)
 LOGS := $(WORK_HOME)/logs/asap7/pmx/$(FLOW_VARIANT)
 
-# the platform's config.mk overwrites DONT_USE_CELLS, so the list goes on the command line
+# the platform's config.mk overwrites DONT_USE_CELLS, so the list goes on the command line.
+# synthesis maps plain flops only. once the flops are swapped, the resizer may size the
+# scan flops (SDFH), which otherwise all stay at the x1 drive that synthesis gave them.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_COMMAND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	NUM_CORES=$(NUM_CORES)
+ORFS_SYNTH := $(ORFS_COMMAND) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS := $(ORFS_COMMAND) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 
 # stage keys
 # ORFS compares file dates, which a fresh checkout resets, so each stage is keyed on a hash of its
@@ -32,7 +36,7 @@ PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/pre_de
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
-SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(MAKEOVERRIDES)
+SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(MAKEOVERRIDES)
 SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
@@ -56,7 +60,7 @@ final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	rm -f $(RESULTS)/synth.*.stamp $(RESULTS)/clock_period.txt
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
@@ -147,6 +151,23 @@ check-cells: final
 
 check-routed: final
 	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# hand-off views
+# with several corners loaded, write_timing_model gives every view the worst arcs of all of them,
+# so each corner gets a session of its own
+.PHONY: views
+VIEWS := build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+		PMX_CORNER=$$corner PMX_DB=$(RESULTS)/6_final.odb PMX_SPEF=$(RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
+			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off: the command, then every own script; all run, and any failure fails the target
 signoff: final

@@ -73,8 +73,11 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree
-# a BUFx12 tree with its wires estimated on M5 keeps the insertion under the 350 ps cap
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# an SLVT BUFx12 tree with its wires estimated on M5 keeps the insertion near the 350 ps cap.
+# the tree builder gives each clock gate its own subtree, and without level balancing the
+# flops spread over 140 ps at SS (run cts-2).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -2,6 +2,7 @@
 # before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(PMX_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 repair_timing_helper
