@@ -29,7 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export ASAP7_USE_VT = LVT RVT SLVT
 # the stock FAx1/HAxp5 adder map is slow at 1 GHz, so adders go through the generic map
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# booth maps the multipliers to encoded partial products in an adder tree, in place of the
+# default array, whose 32 x 4 slope product was 33 cells deep (run place-4)
+export SYNTH_ARGS = -noabc -booth
 
 # floorplan
 # standard cells after the scan swap plus the four banks fill 48% of the core
@@ -73,11 +75,8 @@ export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree
-# an SLVT BUFx12 tree with its wires estimated on M5 keeps the insertion near the 350 ps cap.
-# the tree builder gives each clock gate its own subtree, and without level balancing the
-# flops spread over 140 ps at SS (run cts-2).
+# an SLVT BUFx12 tree with its wires estimated on M5 keeps the insertion near the 350 ps cap
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

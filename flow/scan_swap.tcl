@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 904 "swapped $swapped flops to scan flops"
 utl::info FLW 905 [format "standard cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# shift timing in the flow
-# the flow leaves scan_en free, so that repair buffers its fanout and times the shift paths for
-# hold. signoff's two modes hold it by case analysis.
+# scan enable in the flow
+# the flow leaves scan_en free, so that repair buffers its fanout, and times it at the 10 ns shift
+# period at which the test controller changes it. signoff's two modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
