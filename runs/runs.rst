@@ -79,3 +79,23 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 10,873 standard cells
      - 78,566 instances
+   * - place-4
+     - 1fb83ff, flow 6f026a8
+     - placement
+     - -176.3
+     - -394.8
+     - -4.6
+     - not run
+     - not run
+     - not reported
+     - 71,414
+   * - place-4 tree
+     - 1fb83ff, flow 6f026a8
+     - clock tree and repair
+     - -152.2
+     - -328.1
+     - -95.5 (scan inputs), 789 endpoints
+     - not run
+     - not run
+     - not reported
+     - not reported
