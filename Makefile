@@ -34,6 +34,7 @@ SYNTH_INPUTS := design.json flow/design_files.py flow/config.mk flow/pmx_func.sd
 FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl
 CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(MAKEOVERRIDES)
@@ -41,13 +42,14 @@ SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
 CTS_KEY := $(call key,$(PLACE_KEY),$(CTS_INPUTS))
+ROUTE_KEY := $(call key,$(CTS_KEY),$(ROUTE_INPUTS))
 
 SYNTH_STAMP := $(RESULTS)/synth.$(SYNTH_KEY).stamp
 FLOORPLAN_STAMP := $(RESULTS)/floorplan.$(FLOORPLAN_KEY).stamp
 PLACE_STAMP := $(RESULTS)/place.$(PLACE_KEY).stamp
 CTS_STAMP := $(RESULTS)/cts.$(CTS_KEY).stamp
-ROUTE_STAMP := $(RESULTS)/route.$(CTS_KEY).stamp
-FINAL_STAMP := $(RESULTS)/final.$(CTS_KEY).stamp
+ROUTE_STAMP := $(RESULTS)/route.$(ROUTE_KEY).stamp
+FINAL_STAMP := $(RESULTS)/final.$(ROUTE_KEY).stamp
 
 .PHONY: synth floorplan place cts route final flow-ci clean-flow
 

@@ -58,6 +58,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # signals stay on M2 to M7, M8 and M9 belong to the chip's grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # placement
 # leaves headroom for repair buffers, the clock tree and hold buffers at the bank inputs
