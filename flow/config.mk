@@ -63,6 +63,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# timing repair at global route ran past an hour in run grt-1 without ending, so the last
+# setup and hold fixes are left to the ECO stage on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # placement
 # leaves headroom for repair buffers, the clock tree and hold buffers at the bank inputs
