@@ -99,3 +99,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - not reported
      - not reported
+   * - place-5
+     - 1fb83ff, flow cf52017
+     - placement
+     - -192.8
+     - -17.3
+     - -7.3
+     - not run
+     - not run
+     - 10,109 (floorplan, after the swap)
+     - 73,670
