@@ -32,10 +32,6 @@ export ADDER_MAP_FILE =
 # booth maps the multipliers to encoded partial products in an adder tree, in place of the
 # default array, whose 32 x 4 slope product was 33 cells deep (run place-4)
 export SYNTH_ARGS = -noabc -booth
-# ABC maps to the delay target that it is given, without flops, wires or uncertainty, so a
-# target of the full period gave paths 190 ps long after placement (run place-5); 300 ps of the
-# period are kept back for them
-export ABC_CLOCK_PERIOD_IN_PS = 700
 
 # floorplan
 # standard cells after the scan swap plus the four banks fill 48% of the core

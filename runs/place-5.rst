@@ -61,5 +61,7 @@ full 1,000 ps, with no allowance for the flops, the wires or the 30 ps of uncert
 Next
 ----
 
-An ABC delay target of 700 ps (commit 4c17c9b), judged at placement. The clock tree and
+An ABC delay target of 700 ps was tried (commit 4c17c9b) and left the netlist exactly as it was
+(the same 15,366 um2 and cell count after synthesis), since the speed script does not use the
+target, so it was taken out again. The clock tree and
 the route of this database go on as the first full pass.
