@@ -109,3 +109,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 10,109 (floorplan, after the swap)
      - 73,670
+   * - cts-3
+     - 1fb83ff, flow 677c25b
+     - clock tree and repair
+     - -121.0
+     - -2.3
+     - -68.6 (scan inputs), 888 endpoints
+     - not run
+     - not run
+     - not reported
+     - not reported
