@@ -7,47 +7,54 @@ quads and point-sprite quads to the rasterizer in API order over a credited link
 is one hardened partition on ASAP7 at 1.0 GHz with four `fakeram7_64x256` banks,
 instantiated twelve times on the chip.
 
-![placement](runs/place-3.png)
+![clock tree](runs/cts-3.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes its bench,
 mutation and coverage checks. The design is placed with its scan chains stitched, has a
-clock tree and routes globally without overflow, but setup misses by 147 ps at SS and
-hold by 66 ps at FF after the tree. Detailed routing, GDS and a complete `signoff` run
-have not been made (see `runs/`).
+clock tree and routes globally without overflow. After the tree and its repair, setup
+misses by 121 ps at SS and hold by 69 ps at FF, and the tree misses its insertion and skew
+limits. No detailed route has finished, so there is no GDS and no complete `signoff` run
+yet (see `runs/`).
+
+Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | WNS -147.2 ps after the tree and repair (placement parasitics); -212.9 ps at placement | runs cts-2 and place-3 (RTL a9858ce, flow 989134a) |
-| Hold at FF | WNS >= 0 | -66.3 ps after the tree, 689 endpoints, scan inputs | run cts-2 |
-| Configuration clock | 5.0 ns | met after placement | run place-3 |
-| Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation; shift timing not run | run place-3, `scripts/scan_shift.py` |
-| Clock insertion, skew | 350 ps, 80 ps | 480.4 ps, 267.1 ps at SS; 390.6 ps, 216.7 ps at TT; 340.3 ps, 188.7 ps at FF (before routing, placement parasitics) | run cts-2, `scripts/clock_insertion.tcl` |
-| Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit d66d38f |
-| Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates` |
-| First-primitive latency | <= 28 cycles | 22 | bench `test=rates` |
-| Placed cells | about 50,000 | 72,082 at `VRF_ENTRIES` = 12 | run place-3, `scripts/check_cells.tcl` |
-| SLVT share | <= 32% | 10.7% | run place-3 |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | -121.0 ps, 93 endpoints, after the tree and repair (placement parasitics); -192.8 ps at placement | runs cts-3 (flow 677c25b) and place-5 (flow cf52017) |
+| Hold at FF | WNS >= 0 | -68.6 ps, 888 endpoints, scan inputs, after the tree | run cts-3 |
+| Configuration clock | 5.0 ns | met after placement | run place-5 |
+| Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation on run place-3; shift timing not run by `signoff` | run place-3, `scripts/scan_shift.py` |
+| Clock insertion, skew | 350 ps, 80 ps | 440.9 ps, 230.3 ps at SS (before routing, placement parasitics); TT and FF not measured on this tree | run cts-3, `scripts/clock_insertion.tcl` |
+| Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit 1fb83ff |
+| Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates`, commit 1fb83ff |
+| First-primitive latency | <= 28 cycles | 24 | bench `test=rates`, commit 1fb83ff |
+| Placed cells | about 50,000 | 73,670 at `VRF_ENTRIES` = 12 | run place-5, `scripts/check_cells.tcl` |
+| SLVT share | <= 32% | 11.8% | run place-5 |
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
-| Global-route overflow | none | none, 739 mm of wire | run grt-1 |
+| Global-route overflow | none | none, 774 mm of wire | route of run cts-3's database (flow c9ab7e4) |
 | Static IR drop | <= 3% | not measured | |
-| Coverage, lines and branches | >= 90% | passes (`signoff` coverage, 3 of 3) | commit d66d38f (RTL a9858ce) |
-| Mutants | 26 of 30, 14 of 20 | passes (`signoff` mutants, 2 of 2), no survivor | commit d66d38f (RTL a9858ce) |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.2% (`signoff` coverage) | commit 1fb83ff |
+| Mutants | 26 of 30, 14 of 20 | 100%, 100% (`signoff` mutants), no survivor | commit 1fb83ff |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the bit-exact reference model and its cases, the
 two protocol models (`make model`), the full RTL, the bench's nine runs, coverage and
 mutants, the four-state reset check, the constraints of both modes with their crossing
-entries, the flow through placement with stitched scan chains, and the floorplan, chain
-and early `signoff` checks on the placed design.
+entries, the flow through placement with stitched scan chains, the floorplan, chain and
+early `signoff` checks on the placed design, and global routing without overflow.
 
-Open, each listed in `signoff/pending`: setup timing (the setup unit's slope products and
-the lanes' pick stage), the placed cell count, hold on the scan inputs, the clock tree's
-insertion delay and skew, and detailed routing, GDS, a complete `signoff` run in both
-modes and IR drop, none of which has run. RTL freeze is not declared, because the timing misses call for
-further RTL changes. The locked planned size of 100,000 cells differs from the
-specification's estimate of about 50,000 and is listed too.
+Open, each listed in `signoff/pending`: setup timing (ABC maps the setup unit's products
+and adders about 30 cells deep), the placed cell count, hold on the scan inputs, the clock
+tree's insertion delay and skew (the tree builder delays every free flop to match the
+clock-gated branches), and detailed routing, GDS, a complete `signoff` run in both modes and
+IR drop, none of which has finished. The first detailed route, of run cts-2's database, was
+stopped after an hour in its first pass with 26,000 violations, mostly on M2; the flow now
+keeps more of M2 and M3 in reserve at global route. RTL freeze is not declared, because the
+timing misses may still call for RTL changes. The locked planned size of 100,000 cells
+differs from the specification's estimate of about 50,000 and is listed too. The hand-off
+views script (`make views`) has run only on an unrouted database.
 
 ## Tools
 
@@ -65,6 +72,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and, for
 | `make final` | Clock tree, routing, fill, final report and GDS |
 | `make signoff` | `make final`, then the complete `signoff` run and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks |
 | `make clock-insertion` | Insertion delay and skew over every flop, clock gate and bank clock pin, one corner a session |
+| `make views` | Hand-off views: abstract LEF, a Liberty model and parasitics for SS, TT and FF (one corner a session), netlist, SDC and GDS in `build/views` |
 | `make model` | The Murphi models of link ordering and the reorder buffer |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make xcheck` | Four-state Icarus run: no control output unknown after reset |
