@@ -200,6 +200,12 @@ Clock gates are ASAP7 integrated clock gates behind ``pmx_clock_gate``, with the
 enable on ``scan_en``. They gate each register-file entry, each setup stage group, each
 lane stage and the output registers.
 
+The RTL instantiates the RVT ``ICGx2``, and the flow swaps each gate for the SLVT
+``ICGx4``, which has the same pins, before the clock tree is built, to shorten the gated
+branches. The flow leaves ``scan_en`` free of case analysis, so that repair buffers its
+11,000 loads, and times it at the 10 ns shift period at which the test controller changes
+it. ``signoff`` holds it at 0 or 1 by case analysis in its two modes and does not time it.
+
 Floorplan
 ---------
 
