@@ -52,6 +52,10 @@ Clock tree (``scripts/clock_insertion.tcl``, SS, placement parasitics)::
      - 13,255
      - 12,745
 
+Checks on this database: ``scripts/check_floorplan.tcl`` is clean (84 clock gates and
+11,150 scan flops with SE on ``scan_en``, eight chains of 1,581 to 1,582 flops and 78), and
+``scripts/scan_shift.py`` on its netlist passes all eight chains in 3,228 cycles.
+
 Diagnosis
 ---------
 
