@@ -32,6 +32,9 @@ export ADDER_MAP_FILE =
 # booth maps the multipliers to encoded partial products in an adder tree, in place of the
 # default array, whose 32 x 4 slope product was 33 cells deep (run place-4)
 export SYNTH_ARGS = -noabc -booth
+# ABC's area script still maps for delay, and its netlist met 1 ns with 197 ps to spare before
+# placement, where the speed script's missed by 41 ps, for 0.6% more area
+export ABC_AREA = 1
 
 # floorplan
 # standard cells after the scan swap plus the four banks fill 48% of the core

@@ -119,3 +119,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - not reported
      - not reported
+   * - grt-2
+     - 1fb83ff, flow c9ab7e4
+     - global route, no repair
+     - -141.6
+     - -11.5
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - not reported
