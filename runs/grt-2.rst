@@ -27,6 +27,9 @@ parasitics) gives a setup WNS of -141.6 ps and a TNS of -11.5 ns, against -121.0
 -2.3 ns with placement parasitics after the tree. Antenna checking found no net or pin
 violation. Hold was not reported at this stage.
 
-Detailed routing of this database was started with fourteen threads. Its first pass took
-about 25 minutes and ended near 15,000 violations (the count at 80% was 13,384); the route
-had not finished when the session ended, and no figure from it is given here.
+Detailed routing of this database was started with fourteen threads and stopped after its
+first pass (about 30 minutes), which ended with 24,437 violations, again mostly end-of-line
+keep-outs and rechecks on the lowest routing layer. The reserve did not bring that count down,
+and setup was still 121 ps short, so the route was not continued. The cause of the low-layer
+violations (pin access of the ASAP7 cells, the hold buffers' density, or the reserve itself)
+is not yet known.
