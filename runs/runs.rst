@@ -129,3 +129,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - not reported
      - not reported
+   * - place-6
+     - 1fb83ff, flow 1f4a512
+     - placement
+     - -177.0
+     - -1.8
+     - -0.8
+     - not run
+     - not run
+     - 10,206 (floorplan, after the swap)
+     - 73,544

@@ -11,25 +11,26 @@ instantiated twelve times on the chip.
 
 **Status: not signed off.** The RTL is complete at full size and passes its bench,
 mutation and coverage checks. The design is placed with its scan chains stitched, has a
-clock tree and routes globally without overflow. After the tree and its repair, setup
-misses by 121 ps at SS and hold by 69 ps at FF, and the tree misses its insertion and skew
-limits. No detailed route has finished, so there is no GDS and no complete `signoff` run
+clock tree and routes globally without overflow. The latest netlist (ABC's area script)
+misses setup at SS by 177 ps on 19 endpoints at placement, before the tree; the previous one
+missed by 121 ps after the tree and its repair, with hold 69 ps short at FF, and the tree
+misses its insertion and skew limits. No detailed route has finished, so there is no GDS and no complete `signoff` run
 yet (see `runs/`).
 
 Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | -121.0 ps, 93 endpoints, after the tree and repair (placement parasitics); -192.8 ps at placement | runs cts-3 (flow 677c25b) and place-5 (flow cf52017) |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | -177.0 ps, 19 endpoints, TNS -1.8 ns at placement with ABC's area script; -121.0 ps, 93 endpoints, after the tree and repair of the earlier netlist (placement parasitics) | runs place-6 (flow 1f4a512) and cts-3 (flow 677c25b) |
 | Hold at FF | WNS >= 0 | -68.6 ps, 888 endpoints, scan inputs, after the tree | run cts-3 |
-| Configuration clock | 5.0 ns | met after placement | run place-5 |
+| Configuration clock | 5.0 ns | met after placement | run place-6 |
 | Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation on run place-3; shift timing not run by `signoff` | run place-3, `scripts/scan_shift.py` |
 | Clock insertion, skew | 350 ps, 80 ps | 440.9 ps, 230.3 ps at SS (before routing, placement parasitics); TT and FF not measured on this tree | run cts-3, `scripts/clock_insertion.tcl` |
 | Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit 1fb83ff |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates`, commit 1fb83ff |
 | First-primitive latency | <= 28 cycles | 24 | bench `test=rates`, commit 1fb83ff |
-| Placed cells | about 50,000 | 73,670 at `VRF_ENTRIES` = 12 | run place-5, `scripts/check_cells.tcl` |
-| SLVT share | <= 32% | 11.8% | run place-5 |
+| Placed cells | about 50,000 | 73,544 at `VRF_ENTRIES` = 12 | run place-6, `scripts/check_cells.tcl` |
+| SLVT share | <= 32% | 20.3% | run place-6 |
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Global-route overflow | none | none, 774 mm of wire | route of run cts-3's database (flow c9ab7e4) |
@@ -45,8 +46,8 @@ mutants, the four-state reset check, the constraints of both modes with their cr
 entries, the flow through placement with stitched scan chains, the floorplan, chain and
 early `signoff` checks on the placed design, and global routing without overflow.
 
-Open, each listed in `signoff/pending`: setup timing (ABC maps the setup unit's products
-and adders about 30 cells deep), the placed cell count, hold on the scan inputs, the clock
+Open, each listed in `signoff/pending`: setup timing (19 slope-digit endpoints at placement,
+not yet through the tree and its repair), the placed cell count, hold on the scan inputs, the clock
 tree's insertion delay and skew (the tree builder delays every free flop to match the
 clock-gated branches), and detailed routing, GDS, a complete `signoff` run in both modes and
 IR drop, none of which has finished. The first detailed route, of run cts-2's database, was
