@@ -68,7 +68,9 @@ badly loaded, since placement repairs only slew and capacitance::
     u_setup.slope_digit_12[0][28]$_DFF_P_/D                             1107.9
     slack (VIOLATED)                                                    -177.0
 
-Not run on this database: the clock tree and its timing repair, which is where such loads
+On this database ``scripts/check_floorplan.tcl`` is clean (eight chains, synchronizers in
+order), and the early ``signoff`` run passes lock, placement, constrained, exceptions and sdc.
+Not run on it: the clock tree and its timing repair, which is where such loads
 get buffered and the drivers sized, and the chain and shift checks.
 
 Next
