@@ -139,3 +139,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - 10,206 (floorplan, after the swap)
      - 73,544
+   * - cts-4
+     - 1fb83ff, flow 1f4a512
+     - clock tree and repair
+     - -15.4
+     - -0.11
+     - -75.7 (scan inputs), 4,605 endpoints
+     - not run
+     - not run
+     - not reported
+     - not reported

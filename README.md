@@ -7,25 +7,24 @@ quads and point-sprite quads to the rasterizer in API order over a credited link
 is one hardened partition on ASAP7 at 1.0 GHz with four `fakeram7_64x256` banks,
 instantiated twelve times on the chip.
 
-![clock tree](runs/cts-3.png)
+![clock tree](runs/cts-4.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes its bench,
 mutation and coverage checks. The design is placed with its scan chains stitched, has a
-clock tree and routes globally without overflow. The latest netlist (ABC's area script)
-misses setup at SS by 177 ps on 19 endpoints at placement, before the tree; the previous one
-missed by 121 ps after the tree and its repair, with hold 69 ps short at FF, and the tree
-misses its insertion and skew limits. No detailed route has finished, so there is no GDS and no complete `signoff` run
+clock tree and routes globally without overflow. After the tree and its repair, setup at
+SS misses by 15 ps on 24 endpoints (placement parasitics), hold at FF by 76 ps on scan
+inputs, and the tree misses its insertion and skew limits. No detailed route has finished, so there is no GDS and no complete `signoff` run
 yet (see `runs/`).
 
 Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | -177.0 ps, 19 endpoints, TNS -1.8 ns at placement with ABC's area script; -121.0 ps, 93 endpoints, after the tree and repair of the earlier netlist (placement parasitics) | runs place-6 (flow 1f4a512) and cts-3 (flow 677c25b) |
-| Hold at FF | WNS >= 0 | -68.6 ps, 888 endpoints, scan inputs, after the tree | run cts-3 |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | -15.4 ps, 24 endpoints, after the tree and repair (placement parasitics); -177.0 ps on 19 endpoints at placement | runs cts-4 and place-6 (flow 1f4a512) |
+| Hold at FF | WNS >= 0 | -75.7 ps, 4,605 endpoints, scan inputs, after the tree (repair stopped after 8,373 buffers) | run cts-4 |
 | Configuration clock | 5.0 ns | met after placement | run place-6 |
 | Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation on run place-3; shift timing not run by `signoff` | run place-3, `scripts/scan_shift.py` |
-| Clock insertion, skew | 350 ps, 80 ps | 440.9 ps, 230.3 ps at SS (before routing, placement parasitics); TT and FF not measured on this tree | run cts-3, `scripts/clock_insertion.tcl` |
+| Clock insertion, skew | 350 ps, 80 ps | 466.3 ps, 251.0 ps at SS (before routing, placement parasitics); TT and FF not measured on this tree | run cts-4, `scripts/clock_insertion.tcl` |
 | Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit 1fb83ff |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates`, commit 1fb83ff |
 | First-primitive latency | <= 28 cycles | 24 | bench `test=rates`, commit 1fb83ff |
@@ -46,8 +45,8 @@ mutants, the four-state reset check, the constraints of both modes with their cr
 entries, the flow through placement with stitched scan chains, the floorplan, chain and
 early `signoff` checks on the placed design, and global routing without overflow.
 
-Open, each listed in `signoff/pending`: setup timing (19 slope-digit endpoints at placement,
-not yet through the tree and its repair), the placed cell count, hold on the scan inputs, the clock
+Open, each listed in `signoff/pending`: setup timing (15 ps short after the tree, no routed
+figure), the placed cell count, hold on the scan inputs, the clock
 tree's insertion delay and skew (the tree builder delays every free flop to match the
 clock-gated branches), and detailed routing, GDS, a complete `signoff` run in both modes and
 IR drop, none of which has finished. The first detailed route, of run cts-2's database, was
