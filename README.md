@@ -23,7 +23,7 @@ Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run
 | Core clock at SS, setup | 1.0 ns, WNS >= 0 | -15.4 ps, 24 endpoints, after the tree and repair (placement parasitics); -177.0 ps on 19 endpoints at placement | runs cts-4 and place-6 (flow 1f4a512) |
 | Hold at FF | WNS >= 0 | -75.7 ps, 4,605 endpoints, scan inputs, after the tree (repair stopped after 8,373 buffers) | run cts-4 |
 | Configuration clock | 5.0 ns | met after placement | run place-6 |
-| Scan shift | 10 ns, eight chains | chains stitched and flushed in simulation on run place-3; shift timing not run by `signoff` | run place-3, `scripts/scan_shift.py` |
+| Scan shift | 10 ns, eight chains | eight chains flushed in simulation on the netlist of run cts-3 (3,228 cycles); shift timing not run by `signoff` | run cts-3, `scripts/scan_shift.py` |
 | Clock insertion, skew | 350 ps, 80 ps | 466.3 ps, 251.0 ps at SS (before routing, placement parasitics); TT and FF not measured on this tree | run cts-4, `scripts/clock_insertion.tcl` |
 | Faces per 1,000 cycles, fill, line, point, list | >= 500 | 500, 500, 500, 500 | bench `test=rates`, commit 1fb83ff |
 | Primitives per 1,000 cycles, line, point | >= 1,500 | 1,500, 1,500 | bench `test=rates`, commit 1fb83ff |
