@@ -212,14 +212,39 @@ dict for {lane stages} $lanes {
   dict lappend units $domain [list 1 $flops]
 }
 
+# chain order by clock branch
+# a flop's scan input is timed from its chain neighbor, whose clock may come through another clock gate.
+# the tree builder balances the branches behind different gates only coarsely (251 ps of skew at SS in
+# run cts-4), and hold repair on those scan inputs stopped after 8,373 buffers with 4,605 endpoints still
+# failing at FF. so the units behind one clock net, which share a subtree, follow each other: each
+# branch is walked in its own serpentine and the branches in a serpentine of their centres, so the
+# chain changes branch once a branch, not at every other flop. the cut into chains follows this order.
+proc scan_by_branch {units} {
+  set branches [dict create]
+  foreach unit $units {
+    set net [[[lindex $unit 1 0] findITerm CLK] getNet]
+    dict lappend branches [$net getName] $unit
+  }
+  set groups {}
+  dict for {net branch} $branches {
+    lappend groups [list 0 [concat {*}[lmap unit $branch {lindex $unit 1}]] $branch]
+  }
+  set ordered {}
+  foreach group [scan_serpentine $groups] {
+    lappend ordered {*}[scan_serpentine [lindex $group 2]]
+  }
+  utl::info FLW 943 "[dict size $branches] clock branches in the chain order"
+  return $ordered
+}
+
 # chains 0 to 6 share clk, chain 7 takes clk_cfg
 set core_flops [llength [dict get $plain clk]]
 set config_flops [llength [dict get $plain clk_cfg]]
 if {$core_flops < 7 || $config_flops < 1} {
   utl::error FLW 936 "$core_flops plain flops on clk and $config_flops on clk_cfg, too few for the chains"
 }
-set chains [scan_cut [scan_serpentine [dict get $units clk]] 7]
-set config_chain [scan_cut [scan_serpentine [dict get $units clk_cfg]] 1]
+set chains [scan_cut [scan_by_branch [dict get $units clk]] 7]
+set config_chain [scan_cut [scan_by_branch [dict get $units clk_cfg]] 1]
 if {$chains eq {} || $config_chain eq {}} {
   utl::error FLW 937 "no chain end free of synchronizers"
 }
