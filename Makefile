@@ -91,6 +91,27 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	$(ORFS) do-finish do-gds
 	touch $@
 
+# ECO round on the routed database (flow/eco.tcl): repair against the routed wires' parasitics and an
+# incremental route, written as the routed database of the variant NAME_eco, which then gets its own
+# fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.tcl)
+ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
+ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco
+eco: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -f $(ECO_RESULTS)/eco.*.stamp
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) do-finish do-gds
+	touch $@
+
 # checks on the placed design
 flow-ci: place
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_place.tcl \
@@ -107,8 +128,9 @@ clean-flow:
 RTL_FILES := $(shell flow/design_files.py design.json)
 XCHECK_FILES := $(RTL_FILES) tb/fakeram7_64x256.sv tb/cells/ICGx2_ASAP7_75t_R.sv tb/pmx_xcheck_tb.sv
 
+# coverage joins the bench checks from RTL freeze on
 bench:
-	signoff run signoff/pmx.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/pmx.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 $(CURDIR)/build/xcheck/xcheck.vvp: $(XCHECK_FILES)
 	mkdir -p $(dir $@)
@@ -130,7 +152,7 @@ cases:
 	python3 model/make_cases.py
 
 early: place
-	signoff run signoff/pmx.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/pmx.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 ci: bench xcheck xcheck-bad flow-ci early
 
@@ -143,7 +165,8 @@ scan-shift: final
 # insertion delay and skew are a hand-off figure: one session a corner
 clock-insertion: final
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
+		PMX_CORNER=$$corner PMX_DB=$(RESULTS)/6_final.odb PMX_SPEF=$(RESULTS)/6_final.spef \
+			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
@@ -174,7 +197,8 @@ views: final
 # the whole sign-off: the command, then every own script; all run, and any failure fails the target
 signoff: final
 	status=0; \
-	signoff run signoff/pmx.toml --out build/signoff/pmx -j $(NUM_CORES) || status=1; \
+	signoff run signoff/pmx.toml -D variant=$(FLOW_VARIANT) --out build/signoff/$(FLOW_VARIANT) -j $(NUM_CORES) \
+		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

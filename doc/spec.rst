@@ -9,6 +9,9 @@ ASAP7 at 1.0 GHz, instantiated unchanged in each of the chip's twelve raster eng
 The ports, records, registers and the outcome of every conflict are given in the
 Claystone-PMX interface document, which this specification does not repeat.
 
+The RTL is frozen at commit 1fb83ff. A later RTL change names the report, review
+finding or failing test behind it.
+
 Operation
 ---------
 
@@ -195,6 +198,10 @@ one on ``clk_cfg``, so that no chain crosses a clock. The flow swaps every flop 
 ``SDFH`` scan flop after synthesis and stitches the chains by placement. Each
 synchronizer keeps its stages in order on a chain, and no chain ends on a first stage.
 The scan ports are declared in the RTL, ``scan_out`` tied low until stitching.
+Along a chain, the flops behind one clock gate follow each other: each clock branch is
+walked in a serpentine of its own and the branches in a serpentine of their centres, so
+that a scan input is fed from a neighbor on another branch only where the chain passes
+from one branch to the next.
 
 Clock gates are ASAP7 integrated clock gates behind ``pmx_clock_gate``, with the test
 enable on ``scan_en``. They gate each register-file entry, each setup stage group, each

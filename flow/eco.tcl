@@ -1,0 +1,148 @@
+# ECO round on the routed database: setup and hold repair against the extracted parasitics of the
+# routed wires, then an incremental global and detailed route of the nets that the repair touched.
+# It runs through the flow's run target in the environment of the routed variant, and writes
+# 5_route.odb and 5_route.sdc of the ECO variant into PMX_ECO_RESULTS, where the flow's finish and
+# GDS steps take them up (make eco).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set out $::env(PMX_ECO_RESULTS)
+file mkdir $out
+set block [ord::get_db_block]
+
+# the constraints as after the tree: port budgets on the mean clock arrival, scan_en left free so
+# that shift paths are repaired too
+set ::clock_tree_built 1
+read_sdc $::env(PMX_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_max_delay 10000 -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# parasitics of the routed wires, read once for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco_input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_input.spef
+}
+
+proc eco_report {label} {
+  puts "ECO timing $label"
+  report_worst_slack -max -corner slow -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -corner fast -digits 1
+  report_worst_slack -min -corner slow -digits 1
+}
+eco_report "before the ECO"
+
+# what each net connects and where each cell stands, so that only the nets that change are rerouted
+proc eco_snapshot {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return [list $nets $cells]
+}
+lassign [eco_snapshot $block] nets_before cells_before
+
+remove_fillers
+global_route -start_incremental
+
+# repair: setup first, then hold with the flow's margin
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  lassign [dict get $cells_before $name] location orient master status
+  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the nets whose pins changed, moved or were resized are destroyed and routed again
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  lassign [dict get $cells_before $name] location orient master
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient ||
+      [[$inst getMaster] getName] ne $master} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$touched} {
+    foreach pin $pins {
+      if {[dict exists $changed_cells [lindex $pin 0]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 952 "[dict size $changed_cells] cells moved or resized, wires of $rerouted nets destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+
+# timing after the ECO, on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco_output.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_output.spef
+}
+eco_report "after the ECO"
+
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
