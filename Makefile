@@ -114,9 +114,10 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 
 # checks on the placed design
 flow-ci: place
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_place.tcl \
+	PMX_DB=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_place.tcl \
 		-metrics /dev/null 2>&1 | tee $(LOGS)/check_place.log
-	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	PMX_DB=$(RESULTS)/3_place.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/pmx/$(FLOW_VARIANT) $(REPORTS) $(LOGS) \
@@ -175,7 +176,8 @@ check-cells: final
 	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
 check-routed: final
-	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	PMX_DB=$(RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # hand-off views
 # with several corners loaded, write_timing_model gives every view the worst arcs of all of them,

@@ -199,7 +199,7 @@ one on ``clk_cfg``, so that no chain crosses a clock. The flow swaps every flop 
 synchronizer keeps its stages in order on a chain, and no chain ends on a first stage.
 The scan ports are declared in the RTL, ``scan_out`` tied low until stitching.
 Along a chain, the flops behind one clock gate follow each other: each clock branch is
-walked in a serpentine of its own and the branches in a serpentine of their centres, so
+walked in a serpentine of its own and the branches in a serpentine of their centers, so
 that a scan input is fed from a neighbor on another branch only where the chain passes
 from one branch to the next.
 
