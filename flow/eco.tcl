@@ -61,9 +61,15 @@ lassign [eco_snapshot $block] nets_before cells_before
 remove_fillers
 global_route -start_incremental
 
-# repair: setup first, then hold with the flow's margin
-repair_timing_helper -setup
-repair_timing_helper -hold
+# repair: setup first, then hold. the flow's 20 ps hold margin covers the gap between its estimated
+# parasitics and extracted ones; here the parasitics are extracted, so the margin is 5 ps, which
+# keeps the repair off the thousands of scan links that meet hold with less than 20 ps
+set hold_margin 5
+if {[info exists ::env(PMX_ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(PMX_ECO_HOLD_MARGIN)
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # only new and resized cells move in legalization
 set held {}

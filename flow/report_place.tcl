@@ -21,6 +21,8 @@ read_db $results/$stage.odb
 read_sdc $results/$stage.sdc
 source $platform/setRC.tcl
 if {$stage ne "3_place"} {
+  # clock wires as the flow estimates them from the tree on (flow/pre_cts.tcl)
+  set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

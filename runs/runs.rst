@@ -3,7 +3,10 @@ Runs
 
 Each row is one flow run of the full design. Slack is at the slow corner (SS, 0.63 V,
 100 C) with estimated placement parasitics, scan flops, 5% derates and 30 ps of setup
-uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
+uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner. From cts-5 on,
+the script estimates clock wires on M5 after the tree, as the flow does; before, it used the
+platform's single figure, and read so, cts-4 gives setup with no failing endpoint and hold
+at FF of -33.7 ps on 961 endpoints in place of the row's figures.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,13 @@ uncertainty, from ``flow/report_place.tcl``. Hold is at the fast corner.
      - not run
      - not reported
      - not reported
+   * - cts-5
+     - 1fb83ff, flow c62d754
+     - clock tree and repair, chains by clock branch
+     - 0.0 (none failing)
+     - 0.0
+     - -8.8, 13 endpoints
+     - 0 (global route)
+     - not run
+     - not reported
+     - 73,562
