@@ -29,12 +29,12 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_input.spef
 }
 
+# report_worst_slack takes no corner here, so each figure is the worst over both corners
 proc eco_report {label} {
   puts "ECO timing $label"
-  report_worst_slack -max -corner slow -digits 1
+  report_worst_slack -max -digits 1
   report_tns -digits 1
-  report_worst_slack -min -corner fast -digits 1
-  report_worst_slack -min -corner slow -digits 1
+  report_worst_slack -min -digits 1
 }
 eco_report "before the ECO"
 

@@ -162,3 +162,13 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - not run
      - not reported
      - 73,562
+   * - route-1
+     - 1fb83ff, flow 1f4a512 (cts-4's database)
+     - detailed route, GDS, ``signoff`` (extracted)
+     - -25.6, 4 endpoints
+     - -0.04
+     - -31.0 at FF, 926 endpoints
+     - 0 (global route)
+     - 1 (M2 spacing)
+     - 11,757 (``signoff`` cell area)
+     - not reported
