@@ -61,6 +61,49 @@ lassign [eco_snapshot $block] nets_before cells_before
 remove_fillers
 global_route -start_incremental
 
+# port buffers
+# chain stitching and hold repair after the port buffers leave some ports on nets that also reach
+# logic, so each such port gets a buffer of its own next to its pin
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0} {
+    continue
+  }
+  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master port_buffer_eco_$port_index]
+  set port_net [odb::dbNet_create $block port_net_eco_$port_index]
+  incr port_index
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "port [$bterm getName] buffered by [$buffer getName]"
+}
+
+# slew is repaired to 60 ps below the Liberty limit, as margin for the difference between this
+# extraction and sign-off's
+set_max_transition 260 [current_design]
+repair_design -verbose
+
 # repair: setup first, then hold. the flow's 20 ps hold margin covers the gap between its estimated
 # parasitics and extracted ones; here the parasitics are extracted, so the margin is 5 ps, which
 # keeps the repair off the thousands of scan links that meet hold with less than 20 ps
@@ -70,6 +113,7 @@ if {[info exists ::env(PMX_ECO_HOLD_MARGIN)]} {
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -verbose
 
 # only new and resized cells move in legalization
 set held {}
@@ -141,6 +185,7 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 }
 global_connect
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # timing after the ECO, on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
