@@ -84,6 +84,9 @@ export TNS_END_PERCENT = 100
 # clock tree
 # an SLVT BUFx12 tree with its wires estimated on M5 keeps the insertion near the 350 ps cap
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# one tree for the flops, the clock gates and the banks. by default the builder puts the gates and
+# banks on a macro tree of their own and delays the free flops with buffers to match (run gs, 459 ps)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -268,6 +268,17 @@ if {$misplaced == 0} {
   pass "pins on their sides"
 }
 
+# clock pin
+# bank 0 covers the middle of the south edge, so clk may stand up to 20 um from it
+set clock_box [[$block findBTerm clk] getBBox]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set clock_offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $die_middle)}]]
+if {$clock_offset <= 20.0} {
+  pass "clk [format %.1f $clock_offset] um from the middle of the south edge"
+} else {
+  fail "clk [format %.1f $clock_offset] um from the middle of the south edge, more than 20"
+}
+
 # scan
 # repair buffers may stand between scan_en and the flops, so each enable is traced back through them
 proc source_port {net} {
