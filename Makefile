@@ -158,7 +158,7 @@ early: place
 ci: bench xcheck xcheck-bad flow-ci early
 
 # own checks on the routed design, beside the signoff command
-.PHONY: signoff scan-shift clock-insertion check-cells check-routed
+.PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
 scan-shift: final
 	scripts/scan_shift.py $(RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
@@ -178,6 +178,23 @@ check-cells: final
 check-routed: final
 	PMX_DB=$(RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
+# merged tied to their partners; register-cones-bad turns the xor at delta_x1_3[0] into an xnor and
+# must fail
+register-cones: synth
+	scripts/register_cones.py $(RESULTS)/1_2_yosys.v --work build/register_cones
+
+register-cones-bad: synth
+	mkdir -p build/register_cones_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		net = re.search(r"delta_x1_3\[0\]\$$\S*\s*\([^;]*?\.D\((\w+)\)", text)[1]; \
+		bad, count = re.subn(r"XOR2(\w* \w+\s*\([^;]*\.Y\(" + net + r"\))", r"XNOR2\1", text); \
+		count == 1 or sys.exit("no xor drives " + net); open(sys.argv[2], "w").write(bad)' \
+		$(RESULTS)/1_2_yosys.v build/register_cones_bad/1_2_yosys.v
+	! scripts/register_cones.py build/register_cones_bad/1_2_yosys.v --work build/register_cones_bad \
+		| tee build/register_cones_bad/check.log
+	grep -q '^CONES FAIL: .*differs' build/register_cones_bad/check.log
 
 # hand-off views
 # with several corners loaded, write_timing_model gives every view the worst arcs of all of them,
@@ -207,4 +224,5 @@ signoff: final
 	$(MAKE) --no-print-directory clock-insertion || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory register-cones || status=1; \
 	exit $$status
