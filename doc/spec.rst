@@ -207,9 +207,12 @@ Clock gates are ASAP7 integrated clock gates behind ``pmx_clock_gate``, with the
 enable on ``scan_en``. They gate each register-file entry, each setup stage group, each
 lane stage and the output registers.
 
-The RTL instantiates the RVT ``ICGx2``, and the flow swaps each gate for the SLVT
-``ICGx4``, which has the same pins, before the clock tree is built, to shorten the gated
-branches. The flow leaves ``scan_en`` free of case analysis, so that repair buffers its
+The RTL instantiates the RVT ``ICGx2``. Before the clock tree is built, the flow swaps
+each gate for the SLVT ``ICGx8DC``, which has the same pins, and clones it on the same
+enable so that each gate drives at most 24 nearby flops directly. The gates are then
+leaves of one tree with the free flops and the banks, and a gate's own delay is the only
+gap between its clock pin and its flops. Chains are stitched before the cloning, so they
+follow the gates of the RTL. The flow leaves ``scan_en`` free of case analysis, so that repair buffers its
 11,000 loads, and times it at the 10 ns shift period at which the test controller changes
 it. ``signoff`` holds it at 0 or 1 by case analysis in its two modes and does not time it.
 
@@ -243,6 +246,10 @@ no row beside them is shorter than a tap pitch.
      - ``pr_*``
    * - South
      - ``cfg_*``, ``scan_*``, ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
+
+The south pins other than ``clk`` lie west of the bank group. The middle of the south
+edge lies under bank 0, so ``clk`` stands 3 um west of the bank group, within 20 um of the
+middle, where its port buffer and the tree's root can be placed.
 
 Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps
 that carry the block's supply pins, where the chip's M8 and M9 grid lands. M5 straps

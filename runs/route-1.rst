@@ -64,3 +64,42 @@ found on this database before routing (961 at FF), which run cts-5's chain order
 The ECO stage (``flow/eco.tcl``) was started on this database and stopped at its first
 report: ``report_worst_slack`` takes no ``-corner`` here (STA-0562). It is fixed and not
 run again.
+
+Clock insertion on the routed database
+--------------------------------------
+
+``scripts/clock_insertion.tcl`` on ``6_final.odb`` with ``6_final.spef``, one session a
+corner, over 11,072 flops, 84 clock gates and the 4 bank clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops (ps)
+     - Clock gates (ps)
+     - Bank pins (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS
+     - 231.7 to 358.7
+     - 154.7 to 285.7
+     - 266.1 to 331.7
+     - 358.7
+     - 204.0
+   * - TT
+     - 186.7 to 281.9
+     - 122.9 to 224.5
+     - 208.8 to 260.5
+     - 281.9
+     - 159.1
+   * - FF
+     - 162.7 to 246.8
+     - 105.9 to 192.1
+     - 178.2 to 221.8
+     - 246.8
+     - 140.8
+
+Routed and extracted, the tree is 108 ps shorter at SS than the placement estimate of run
+cts-4 (466.3 ps). Insertion misses its limit at SS only, by 8.7 ps. Skew misses at every
+corner: the earliest sink is always a clock gate (``u_lane0.u_stage2_gate.u_icg``), and the
+flops alone spread over 127 ps at SS.

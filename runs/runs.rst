@@ -172,3 +172,33 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 1 (M2 spacing)
      - 11,757 (``signoff`` cell area)
      - not reported
+   * - cts-6
+     - 1fb83ff, flow 27ceba8 in a hook (cts-5's placement)
+     - clock tree and repair, one tree, gates cloned
+     - 0.0 (none failing)
+     - 0.0
+     - -24.0 at FF, 87 endpoints
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-7
+     - 1fb83ff, flow 27ceba8
+     - clock tree and repair, rebuilt from synthesis
+     - 0.0 (none failing)
+     - 0.0
+     - -47.5 at FF, 178 endpoints
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - route-2
+     - 1fb83ff, flow c62d754 (cts-5's database)
+     - detailed route, GDS, ``signoff`` (extracted)
+     - -44.2, 17 endpoints
+     - -0.21
+     - -17.1 at FF, 16 endpoints
+     - 0 (global route)
+     - 0
+     - see ``runs/signoff.csv``
+     - not reported
