@@ -96,7 +96,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl)
 ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -108,7 +108,8 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(ECO_RESULTS)/eco.*.stamp
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(ORFS_ECO) do-finish do-gds
 	touch $@
 
@@ -160,23 +161,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: final
-	scripts/scan_shift.py $(RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: eco
+	scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: final
+clock-insertion: eco
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(RESULTS)/6_final.odb PMX_SPEF=$(RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_SPEF=$(ECO_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: final
-	PMX_DB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: eco
+	PMX_DB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: final
-	PMX_DB=$(RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: eco
+	PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -202,21 +203,22 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: final
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(RESULTS)/6_final.odb PMX_SPEF=$(RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_SPEF=$(ECO_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
-# the whole sign-off: the command, then every own script; all run, and any failure fails the target
-signoff: final
+# the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
+# fails the target
+signoff: eco
 	status=0; \
-	signoff run signoff/pmx.toml -D variant=$(FLOW_VARIANT) --out build/signoff/$(FLOW_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --out build/signoff/$(ECO_VARIANT) -j $(NUM_CORES) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \

@@ -21,10 +21,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# parasitics of the routed wires, read once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_input.spef
+# parasitics of the routed wires from flow/eco_extract.tcl, read once for each corner
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_input.spef
 }
@@ -178,7 +175,27 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbos
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+
+# the router can stop on a pin of an untouched net next to a new cell that has no access point
+# left (DRT-1231). that net's wires are destroyed as well and the route is run again.
+for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} \
+  {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $error
+  }
+  foreach {line pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 955 "pin $pin_name from the router's message not found"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 954 "no access point on $pin_name, wires of [$net getName] destroyed"
+  }
+}
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
@@ -187,13 +204,15 @@ global_connect
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
+
 # timing after the ECO, on the new wires
+# extraction comes after the database is written, since it rewrites the wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/eco_output.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_output.spef
 }
 eco_report "after the ECO"
-
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc

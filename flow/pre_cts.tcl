@@ -22,15 +22,21 @@ utl::info FLW 942 "[llength $gates] clock gates swapped to ICGx8DC_ASAP7_75t_SL"
 
 # flop groups
 # a group is cut in two across its longer side until each part holds at most gate_flops flops
+# and spans at most gate_span in width plus height. wider groups gave the gate's net a clock
+# slew over 60 ps at TT (run route-3).
+set ::gate_span [expr {50 * [$block getDbUnitsPerMicron]}]
 proc split_flops {pins groups} {
-  if {$groups == 1} {
-    return [list $pins]
-  }
   set points [lmap pin $pins {list $pin {*}[lrange [$pin getAvgXY] 1 2]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups == 1} {
+    if {$width + $height <= $::gate_span || [llength $pins] < 2} {
+      return [list $pins]
+    }
+    set groups 2
+  }
   set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set low_groups [expr {$groups / 2}]
   set cut [expr {round([llength $pins] * double($low_groups) / $groups)}]

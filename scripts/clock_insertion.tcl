@@ -61,6 +61,9 @@ foreach file $libraries {
 read_db $database
 if {$parasitics eq "placement"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # the tree is built and routed on M5 and above, where the platform's single clock figure is
+  # about 2.2 times too resistive
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $parasitics
