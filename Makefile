@@ -37,7 +37,7 @@ CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
-SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(MAKEOVERRIDES)
+SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(filter-out SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
 SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
@@ -215,10 +215,11 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
-# fails the target
+# fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: eco
 	status=0; \
 	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --out build/signoff/$(ECO_VARIANT) -j $(NUM_CORES) \
+		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \

@@ -209,9 +209,11 @@ lane stage and the output registers.
 
 The RTL instantiates the RVT ``ICGx2``. Before the clock tree is built, the flow swaps
 each gate for the SLVT ``ICGx8DC``, which has the same pins, and clones it on the same
-enable so that each gate drives at most 24 nearby flops directly. The gates are then
-leaves of one tree with the free flops and the banks, and a gate's own delay is the only
-gap between its clock pin and its flops. Chains are stitched before the cloning, so they
+enable so that each gate drives at most 24 flops directly, spread over at most 50 um in
+width plus height. The gates are then leaves of one tree with the free flops and the banks,
+and a gate's own delay is the only gap between its clock pin and its flops. After the tree,
+sinks that the builder left on its last level get a leaf buffer, so that every sink is the
+same number of buffers from the clock pin, and the cloned enable nets are repaired. Chains are stitched before the cloning, so they
 follow the gates of the RTL. The flow leaves ``scan_en`` free of case analysis, so that repair buffers its
 11,000 loads, and times it at the 10 ns shift period at which the test controller changes
 it. ``signoff`` holds it at 0 or 1 by case analysis in its two modes and does not time it.

@@ -125,6 +125,16 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+
+# new cells keep a site clear on each side. abutting a flop, a hold buffer can take every access
+# point of the flop's scan pins, and the router then stops with DRT-1231.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -181,7 +191,7 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} \
   {incr attempt} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || [llength $pins] == 0} {
+  if {$attempt == 4 || [llength $pins] == 0} {
     error $error
   }
   foreach {line pin_name} $pins {
