@@ -186,25 +186,23 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 
-# the router can stop on a pin of an untouched net next to a new cell that has no access point
-# left (DRT-1231). that net's wires are destroyed as well and the route is run again.
-for {set attempt 1} {[catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} \
-  {incr attempt} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 4 || [llength $pins] == 0} {
+# the router can stop on a pin of a changed net next to changed cells when none of the pin's
+# access points lies in the routing window that holds the pin (DRT-1231). destroying that net's
+# wires and routing again found a new such pin on each attempt (run route-3), so after the first
+# stop every signal wire is destroyed and the block is routed again on its guides.
+if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} error]} {
+  if {![regexp {Pin (\S+) does not have access point} $route_log line pin_name]} {
     error $error
   }
-  foreach {line pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 955 "pin $pin_name from the router's message not found"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    utl::warn FLW 954 "no access point on $pin_name, wires of [$net getName] destroyed"
   }
+  utl::warn FLW 954 "no access point on $pin_name, wires of all $destroyed nets destroyed"
+  detailed_route {*}$route_args
 }
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
