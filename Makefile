@@ -215,9 +215,11 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
-# fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
+# proof takes about 20 minutes on one thread and runs beside the others.
 signoff: eco
 	status=0; \
+	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
 	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --out build/signoff/$(ECO_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
@@ -227,5 +229,6 @@ signoff: eco
 	$(MAKE) --no-print-directory clock-insertion || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory register-cones || status=1; \
+	wait $$cones || status=1; \
+	cat build/register_cones.log; \
 	exit $$status
