@@ -96,7 +96,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl)
 ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'

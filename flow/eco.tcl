@@ -212,6 +212,8 @@ global_connect
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source [file join [file dirname [info script]] eco_port_names.tcl]
+
 write_db $out/5_route.odb
 write_sdc $out/5_route.sdc
 
