@@ -37,7 +37,8 @@ CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS := flow/pre_global_route.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
-SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(filter-out SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
+# a sub-make gets the command line's settings in another order, so they are sorted
+SETTINGS := $(NUM_CORES) $(DONT_USE_CELLS) $(DONT_USE_LAYOUT) $(sort $(filter-out SIGNOFF_FLAGS=%,$(MAKEOVERRIDES)))
 SYNTH_KEY := $(call key,$(SETTINGS),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY := $(call key,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
