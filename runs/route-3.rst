@@ -110,12 +110,12 @@ scan ports and 82 slew nets (147 buffers), took setup to +0.06 ps with 19 cells 
 hold to its 5 ps margin with 368 buffers on 241 endpoints, and destroyed the wires of 555 nets.
 
 The router then kept the rest of the block. Iteration 0 ran in the incremental mode and
-reported 1,245 violations at 30%, not the million of route-2's attempt, so moving the extraction
-out of the session was the fix. Each attempt stopped at about 80% of iteration 0 with
+reported 1,245 violations at 30%, against more than a million in route-2's attempt, which
+points to the extraction in the same session as the cause of that whole-block reroute. Each attempt stopped at about 80% of iteration 0 with
 ``DRT-1231`` on a scan pin of a flop next to a new cell (``u_lane0.g_entry[5].first[41]/SE``,
 then ``u_setup.snap_carry_mask[2]/SI`` and ``u_lane0.stage1_third_xy[22]/SE``). Destroying
 those nets' wires and routing again in the same session found a new pin each time, at about
 seven minutes an attempt, so the run was stopped after the third. The stage now keeps a free
 site on each side of every new cell in legalization (525 cells, at most 18.9 um of
-displacement in a trial on this database without routing). That change has not been routed
-on this database.
+displacement in a trial on this database without routing). That did not prevent the stop in
+run route-4, so after a first ``DRT-1231`` the stage now routes the whole block again.

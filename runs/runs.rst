@@ -202,3 +202,33 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0
      - see ``runs/signoff.csv``
      - not reported
+   * - cts-8
+     - 1fb83ff, flow 27ceba8 and trials (route-3's placement)
+     - clock tree and repair, seven trials
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - route-3
+     - 1fb83ff, flow 27ceba8, from an empty build
+     - detailed route, GDS, ``signoff`` (extracted), no ECO
+     - -28.2, 13 endpoints
+     - -0.13
+     - -34.8 at FF, 134 endpoints
+     - 0 (global route)
+     - 0 (router); 1 via spacing fault (``signoff`` drc)
+     - 11,697 (``signoff`` cell area)
+     - not reported
+   * - route-4
+     - 1fb83ff, flow 5f3363f, ECO c569d85 and 9c0e317
+     - tree, route, ECO, GDS, ``signoff`` (extracted)
+     - -5.7, 2 endpoints
+     - -0.01
+     - -3.7 at FF, 1 endpoint
+     - 0 (global route)
+     - 0 (router); 3 via spacing faults (``signoff`` drc)
+     - see ``runs/signoff.csv``
+     - 85,893
