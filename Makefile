@@ -114,6 +114,35 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 	$(ORFS_ECO) do-finish do-gds
 	touch $@
 
+# closing ECO round (flow/eco_close.tcl) on the first round's routed database: late port registers
+# off their leaf buffers, the nets at the drc markers that sign-off's drc check finds in the first
+# round's GDS, and setup and hold with a margin; written as the variant NAME_close, which gets its own
+# fill, final report and GDS. the sign-off targets below judge it. the drc check fails while there are
+# markers, so its status is not taken; its report must exist, and the round fails without it.
+CLOSE_VARIANT := $(FLOW_VARIANT)_close
+CLOSE_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(CLOSE_VARIANT)
+ECO_DRC := $(CURDIR)/build/signoff/$(ECO_VARIANT)-drc
+CLOSE_KEY := $(call key,$(ECO_KEY),flow/eco_close.tcl flow/eco_lib.tcl)
+CLOSE_STAMP := $(CLOSE_RESULTS)/close.$(CLOSE_KEY).stamp
+ORFS_CLOSE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(CLOSE_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-close
+eco-close: $(CLOSE_STAMP)
+
+$(CLOSE_STAMP): $(ECO_STAMP)
+	rm -f $(CLOSE_RESULTS)/close.*.stamp
+	mkdir -p $(CLOSE_RESULTS)
+	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --only drc --out $(ECO_DRC) -j $(NUM_CORES) || true
+	test -f $(ECO_DRC)/report.json -a -f $(ECO_DRC)/drc/violations.txt
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(CLOSE_RESULTS)/
+	PMX_ECO_RESULTS=$(CLOSE_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_6_close_extract
+	PMX_ECO_RESULTS=$(CLOSE_RESULTS) PMX_ECO_DRC=$(ECO_DRC) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
+		RUN_LOG_NAME_STEM=5_7_close
+	$(ORFS_CLOSE) do-finish do-gds
+	touch $@
+
 # checks on the placed design
 flow-ci: place
 	PMX_DB=$(RESULTS)/3_place.odb openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_place.tcl \
@@ -162,23 +191,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: eco
-	scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: eco-close
+	scripts/scan_shift.py $(CLOSE_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: eco
+clock-insertion: eco-close
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_SPEF=$(ECO_RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_SPEF=$(CLOSE_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: eco
-	PMX_DB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: eco-close
+	PMX_DB=$(CLOSE_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: eco
-	PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: eco-close
+	PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -204,24 +233,24 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: eco
+views: eco-close
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(ECO_RESULTS)/6_final.odb PMX_SPEF=$(ECO_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_SPEF=$(CLOSE_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(CLOSE_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(CLOSE_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(CLOSE_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
 # proof takes about 20 minutes on one thread and runs beside the others.
-signoff: eco
+signoff: eco-close
 	status=0; \
 	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
-	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --out build/signoff/$(ECO_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(CLOSE_VARIANT) --out build/signoff/$(CLOSE_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

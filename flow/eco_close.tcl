@@ -1,0 +1,295 @@
+# Closing ECO round on the routed database of the first ECO round (flow/eco.tcl):
+#  - port registers of clk whose clock arrives late are taken off their leaf buffer,
+#  - the wires at the drc deck's markers from sign-off of the first round's GDS are routed again,
+#  - setup and hold are repaired against the routed wires' parasitics with a margin,
+# then the nets that changed are routed again incrementally. It runs through the flow's run target in
+# the environment of the first round's variant and writes 5_route.odb and 5_route.sdc of the closing
+# variant into PMX_ECO_RESULTS, where the flow's finish and GDS steps take them up (make eco-close).
+# PMX_ECO_DRC names the sign-off folder of the drc run on the first round's GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+set out $::env(PMX_ECO_RESULTS)
+file mkdir $out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+eco_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_input.spef
+}
+eco_report "before the closing round"
+
+# margins for the difference between this extraction and the one after the route
+set setup_margin 5
+set hold_margin 5
+# a port register this far after the mean of the port registers is taken off its leaf buffer; the
+# limit is 50 ps, and the flow's arrivals at the slow corner include the 5% late derate
+set port_late_ps 40
+
+# drc markers
+# the failing rules are the items rule/NAME that the drc report lists as failed; each marker of those
+# rules in violations.txt names a box, and the signal nets with a shape of the rule's layer within
+# 50 nm of it are routed again
+proc drc_markers {folder} {
+  foreach file [list $folder/report.json $folder/drc/violations.txt] {
+    if {![file isfile $file]} {
+      error "missing $file: run the drc check of sign-off on the first round's GDS first"
+    }
+  }
+  set channel [open $folder/report.json]
+  set report [read $channel]
+  close $channel
+  # items read {"name": "rule/NAME", "status": "STATUS", ...}; a rule that does not pass is failing
+  if {![regexp {"name":\s*"deck",\s*"status":\s*"pass"} $report]} {
+    error "the drc report in $folder has no deck item that ran"
+  }
+  set rules {}
+  foreach {match rule status} [regexp -all -inline {"name":\s*"rule/([^"]+)",\s*"status":\s*"([a-z]+)"} $report] {
+    if {$status ne "pass"} {
+      lappend rules $rule
+    }
+  }
+  set markers {}
+  set channel [open $folder/drc/violations.txt]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+      close $channel
+      error "unparsed line in $folder/drc/violations.txt: $line"
+    }
+    if {[lindex $line 0] in $rules} {
+      lappend markers $line
+    }
+  }
+  close $channel
+  utl::info FLW 964 "drc: failing rules [join $rules {, }], [llength $markers] markers"
+  return $markers
+}
+
+proc shape_layer {shape} {
+  if {![$shape isVia]} {
+    return [[$shape getTechLayer] getName]
+  }
+  if {[$shape getTechVia] ne "NULL"} {
+    return [[[[$shape getTechVia] getTopLayer] getLowerLayer] getName]
+  }
+  return [[[[$shape getVia] getTopLayer] getLowerLayer] getName]
+}
+
+proc drc_nets {block markers dbu} {
+  if {[llength $markers] == 0} {
+    return {}
+  }
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker rule x0 y0 x1 y1
+    # the rule's layer is its name's first field, V1 for V1.S.2
+    set layer [lindex [split $rule .] 0]
+    lappend boxes [list $layer [expr {round($x0 * $dbu) - 50}] [expr {round($y0 * $dbu) - 50}] \
+                     [expr {round($x1 * $dbu) + 50}] [expr {round($y1 * $dbu) + 50}]]
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        foreach box $boxes {
+          lassign $box layer x0 y0 x1 y1
+          if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 &&
+              [$shape yMax] >= $y0 && [shape_layer $shape] eq $layer} {
+            dict set nets [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  set names [dict keys $nets]
+  utl::info FLW 965 "drc: wires of [llength $names] nets at the markers: [join $names {, }]"
+  if {[llength $names] < [llength $markers] / 2} {
+    error "drc: [llength $markers] markers, but only [llength $names] nets have a shape of the rule's layer at them"
+  }
+  return $names
+}
+
+set drc_nets [drc_nets $block [drc_markers $::env(PMX_ECO_DRC)] $dbu]
+
+# the netlist and placement before any change; from here the global router follows every change
+remove_fillers
+lassign [eco_snapshot $block] nets_before cells_before
+global_route -start_incremental
+
+# port registers of clk
+# registers reached from a data input through logic, and registers that reach a data output
+proc clocked {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_registers {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {[regexp {^(clk|clk_cfg|rst_n|rst_cfg_n|scan_)} $port] || $net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    set seen [dict create]
+    while {[llength $todo] > 0} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne [expr {$input ? "INPUT" : "OUTPUT"}]} {
+          continue
+        }
+        if {[clocked $inst]} {
+          dict set registers [$inst getName] $port
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next getIoType] eq [expr {$input ? "OUTPUT" : "INPUT"}] && [$next getNet] ne "NULL" &&
+              ![[$next getNet] isSpecial]} {
+            lappend todo [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set arrivals [dict create]
+dict for {name port} [port_registers $block] {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin eq ""} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks ne "clk"} {
+    continue
+  }
+  dict set arrivals $name [get_property $pin arrival_max_rise]
+}
+if {[dict size $arrivals] == 0} {
+  error "no port register of clk found"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+utl::info FLW 966 "[dict size $arrivals] port registers of clk, mean clock arrival [format %.1f $mean] ps"
+
+# a late register's clock comes from a gate or a leaf buffer; where a leaf buffer of the tree step
+# (clkbuf_depth_*) drives the gate or the register, the gate or register moves to its input net
+set moved [dict create]
+dict for {name arrival} $arrivals {
+  if {$arrival - $mean <= $port_late_ps} {
+    continue
+  }
+  set sink [[$block findInst $name] findITerm CLK]
+  set driver [clock_driver $sink]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set sink [[$driver getInst] findITerm CLK]
+    set driver [clock_driver $sink]
+  }
+  set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  if {[dict exists $moved $sink_name]} {
+    continue
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_depth_* [[$driver getInst] getName]]} {
+    utl::warn FLW 967 "$name is [format %.1f [expr {$arrival - $mean}]] ps late and has no leaf buffer to leave"
+    continue
+  }
+  set upstream [[[$driver getInst] findITerm A] getNet]
+  $sink disconnect
+  $sink connect $upstream
+  dict set moved $sink_name [$upstream getName]
+  utl::info FLW 968 "$name [format %.1f [expr {$arrival - $mean}]] ps late: $sink_name moved to [$upstream getName]"
+}
+utl::info FLW 969 "[dict size $moved] clock pins moved off their leaf buffers"
+
+# repair: setup first, then hold; slew is repaired to 60 ps below the Liberty limit
+set_max_transition 260 [current_design]
+# on the first round's database the global router takes some nets' routes from wires that reach
+# only some of their pins, and the resizer then stops (RSZ-0074). such a net and its driver are set
+# dont_touch, so that they keep their wires and extracted parasitics, and the repair runs again.
+set held_nets {}
+proc eco_repair {label command} {
+  global block held_nets
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
+    if {![catch {tee -variable ::eco_repair_log $command} error]} {
+      return
+    }
+    if {![regexp {RSZ-0074\] .* for pin '(\S+)' and net '(\S+)'} $::eco_repair_log line pin_name net_name]} {
+      error $error
+    }
+    if {$net_name in $held_nets} {
+      error $error
+    }
+    set_dont_touch [get_nets $net_name]
+    set_dont_touch [get_cells -of_objects [get_pins $pin_name]]
+    lappend held_nets $net_name
+    utl::warn FLW 970 "$label: no global route to every pin of $net_name; the net and its driver are held"
+  }
+  error "$label: stopped after $attempt nets without a global route to every pin"
+}
+eco_repair setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
+eco_repair hold [list repair_timing -hold -hold_margin $hold_margin -verbose]
+# no repair_design here: it visits every net and stops on each such route, and the first round left
+# no slew or load miss that sign-off counts; the few cells added here are hold buffers
+eco_legalize $block $cells_before
+eco_destroy_changed $block $nets_before $cells_before $drc_nets
+if {[env_var_exists_and_non_empty PMX_ECO_DRY_RUN]} {
+  eco_report "after the repair, on the old parasitics"
+  exit 0
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_close.rpt
+eco_detailed_route $block 4
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
+
+# timing after the round, on the new wires
+# extraction comes after the database is written, since it rewrites the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco_output.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_output.spef
+}
+eco_report "after the closing round"
