@@ -21,9 +21,10 @@ foreach corner {slow fast} {
 }
 eco_report "before the closing round"
 
-# margins for the difference between this extraction and the one after the route
-set setup_margin 5
-set hold_margin 5
+# margins for the difference between this extraction and the one after the route: the first
+# round's whole-block route moved setup by 9.7 ps and hold by 8.7 ps from its repair (run route-4)
+set setup_margin 10
+set hold_margin 10
 # a port register this far after the mean of the port registers is taken off its leaf buffer; the
 # limit is 50 ps, and the flow's arrivals at the slow corner include the 5% late derate
 set port_late_ps 40
@@ -122,6 +123,8 @@ proc drc_nets {block markers dbu} {
   return $names
 }
 
+# the whole-block route below routes these nets again with every other one; they are listed so
+# that the log names the nets at the markers
 set drc_nets [drc_nets $block [drc_markers $::env(PMX_ECO_DRC)] $dbu]
 
 # the netlist and placement before any change; from here the global router follows every change
@@ -266,13 +269,39 @@ eco_repair hold [list repair_timing -hold -hold_margin $hold_margin -verbose]
 # no repair_design here: it visits every net and stops on each such route, and the first round left
 # no slew or load miss that sign-off counts; the few cells added here are hold buffers
 eco_legalize $block $cells_before
-eco_destroy_changed $block $nets_before $cells_before $drc_nets
 if {[env_var_exists_and_non_empty PMX_ECO_DRY_RUN]} {
   eco_report "after the repair, on the old parasitics"
   exit 0
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_close.rpt
-eco_detailed_route $block 4
+
+# the whole block is routed again, globally and in detail
+# on this database an incremental detailed route stopped on DRT-1231 at a scan pin, and a restart
+# after destroying the wires around it, as well as a whole-block route on the guides of the
+# incremental global route, ended with 146 and 245 violations that 60 iterations did not remove
+# (run route-5): the global router's routes of the first round's nets do not reach every pin
+# (RSZ-0074 above). so every signal wire is destroyed, and the guides come from a new global route,
+# with the flow's pin access and layer adjustments.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 971 "wires of all $destroyed nets destroyed"
+source [file join [file dirname [info script]] pre_global_route.tcl]
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_close.rpt -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_close.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+tee -variable route_log [list detailed_route {*}$route_args]
+set violations [eco_route_violations $route_log]
+if {$violations > 0} {
+  error "the whole-block route ended with $violations violations"
+}
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)

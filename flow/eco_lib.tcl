@@ -123,8 +123,15 @@ proc eco_detailed_route {block retries} {
   }
   for {set attempt 0} {$attempt <= $retries} {incr attempt} {
     if {![catch {tee -variable ::eco_route_log [list detailed_route {*}$route_args]} error]} {
-      utl::info FLW 961 "detailed route done after $attempt restarts"
-      return
+      set violations [eco_route_violations $::eco_route_log]
+      utl::info FLW 961 "detailed route done after $attempt restarts with $violations violations"
+      if {$violations == 0} {
+        return
+      }
+      # an incremental route that ends with violations does not converge; routing the whole block
+      # again on its guides did in every run so far
+      set pin_name "no pin"
+      break
     }
     if {![regexp {Pin (\S+) does not have access point} $::eco_route_log line pin_name]} {
       error $error
@@ -169,6 +176,19 @@ proc eco_detailed_route {block retries} {
       incr destroyed
     }
   }
-  utl::warn FLW 963 "no access point on $pin_name, wires of all $destroyed nets destroyed"
-  detailed_route {*}$route_args
+  utl::warn FLW 963 "incremental route stopped ($pin_name), wires of all $destroyed nets destroyed"
+  tee -variable ::eco_route_log [list detailed_route {*}$route_args]
+  set violations [eco_route_violations $::eco_route_log]
+  if {$violations > 0} {
+    error "the whole-block route ended with $violations violations"
+  }
+}
+
+# the router's violation count after its last iteration, from its log
+proc eco_route_violations {log} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0} {
+    error "the detailed route's log gives no violation count"
+  }
+  return [lindex $counts end]
 }
