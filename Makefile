@@ -117,7 +117,7 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 # closing ECO round (flow/eco_close.tcl) on the first round's routed database: late port registers
 # off their leaf buffers, the nets at the drc markers that sign-off's drc check finds in the first
 # round's GDS, and setup and hold with a margin; written as the variant NAME_close, which gets its own
-# fill, final report and GDS. the sign-off targets below judge it. the drc check fails while there are
+# fill, final report and GDS in the threshold-voltage round below. the drc check fails while there are
 # markers, so its status is not taken; its report must exist, and the round fails without it.
 CLOSE_VARIANT := $(FLOW_VARIANT)_close
 CLOSE_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(CLOSE_VARIANT)
@@ -140,7 +140,29 @@ $(CLOSE_STAMP): $(ECO_STAMP)
 		RUN_LOG_NAME_STEM=5_6_close_extract
 	PMX_ECO_RESULTS=$(CLOSE_RESULTS) PMX_ECO_DRC=$(ECO_DRC) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
 		RUN_LOG_NAME_STEM=5_7_close
-	$(ORFS_CLOSE) do-finish do-gds
+	touch $@
+
+# threshold-voltage round (flow/eco_vt.tcl) on the closing round's routed database: the cells of the
+# paths that still miss setup by less than 3 ps take their SLVT twins, which keep every wire; written
+# as the variant NAME_vt, which gets its own fill, final report and GDS. the sign-off targets below
+# judge it.
+VT_VARIANT := $(FLOW_VARIANT)_vt
+VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
+VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl)
+VT_STAMP := $(VT_RESULTS)/vt.$(VT_KEY).stamp
+ORFS_VT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-vt
+eco-vt: $(VT_STAMP)
+
+$(VT_STAMP): $(CLOSE_STAMP)
+	rm -f $(VT_RESULTS)/vt.*.stamp
+	mkdir -p $(VT_RESULTS)
+	cp $(CLOSE_RESULTS)/1_2_yosys.v $(CLOSE_RESULTS)/1_synth.sdc $(VT_RESULTS)/
+	PMX_ECO_INPUT=$(CLOSE_RESULTS) PMX_ECO_RESULTS=$(VT_RESULTS) $(ORFS_CLOSE) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_8_vt
+	$(ORFS_VT) do-finish do-gds
 	touch $@
 
 # checks on the placed design
@@ -191,23 +213,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: eco-close
-	scripts/scan_shift.py $(CLOSE_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: eco-vt
+	scripts/scan_shift.py $(VT_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: eco-close
+clock-insertion: eco-vt
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_SPEF=$(CLOSE_RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(VT_RESULTS)/6_final.odb PMX_SPEF=$(VT_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: eco-close
-	PMX_DB=$(CLOSE_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: eco-vt
+	PMX_DB=$(VT_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: eco-close
-	PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: eco-vt
+	PMX_DB=$(VT_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -233,24 +255,24 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: eco-close
+views: eco-vt
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(CLOSE_RESULTS)/6_final.odb PMX_SPEF=$(CLOSE_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(VT_RESULTS)/6_final.odb PMX_SPEF=$(VT_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(CLOSE_RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(CLOSE_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(CLOSE_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(VT_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(VT_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(VT_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
 # proof takes about 20 minutes on one thread and runs beside the others.
-signoff: eco-close
+signoff: eco-vt
 	status=0; \
 	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
-	signoff run signoff/pmx.toml -D variant=$(CLOSE_VARIANT) --out build/signoff/$(CLOSE_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(VT_VARIANT) --out build/signoff/$(VT_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

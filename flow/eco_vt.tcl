@@ -1,0 +1,108 @@
+# Threshold-voltage ECO on the routed database of the closing round (flow/eco_close.tcl): the cells
+# of every path that misses setup by less than the margin take the SLVT twin of their master. The
+# twins have the same outline and pins, so no wire changes and the closing round's extraction stays
+# valid. It runs through the flow's run target in the environment of the closing variant and writes
+# 5_route.odb and 5_route.sdc of the variant NAME_vt into PMX_ECO_RESULTS (make eco-vt).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+set out $::env(PMX_ECO_RESULTS)
+set input $::env(PMX_ECO_INPUT)
+file mkdir $out
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+eco_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $input/eco_output.spef
+}
+eco_report "before the threshold-voltage round"
+
+# setup margin in ps, the unit of the constraints, for the difference between this timer and
+# sign-off's
+set margin 3
+
+# the SLVT twin of a master: NAME_ASAP7_75t_R or _L becomes NAME_ASAP7_75t_SL, with the same size
+# and the same pin shapes, or "" when there is none or it may not be used
+proc slvt_twin {master} {
+  global db
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name match stem vt]} {
+    return ""
+  }
+  set twin [$db findMaster ${stem}SL]
+  if {$twin eq "NULL" || [llength [get_lib_cells -quiet ${stem}SL]] == 0} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern ${stem}SL]} {
+      return ""
+    }
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    error "$name and ${stem}SL differ in size"
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    set box [$mterm getBBox]
+    set other_box [expr {$other eq "NULL" ? "" : [$other getBBox]}]
+    if {$other eq "NULL" || [$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin] ||
+        [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
+      error "$name and ${stem}SL differ at pin [$mterm getName]"
+    }
+  }
+  return ${stem}SL
+}
+
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+               -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      # the clock tree keeps its cells
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} {
+        continue
+      }
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin eq ""} {
+        continue
+      }
+      lappend swapped "[$inst getName] [[$inst getMaster] getName] $twin"
+      replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] $twin
+      incr count
+    }
+  }
+  utl::info FLW 980 "round $round: [llength $paths] endpoints under the margin, $count cells swapped to SLVT"
+  if {$count == 0} {
+    break
+  }
+}
+foreach line $swapped {
+  puts "swapped $line"
+}
+utl::info FLW 981 "[llength $swapped] cells swapped to SLVT"
+eco_report "after the threshold-voltage round, on the same wires"
+
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
+file copy -force $input/eco_output.spef $out/eco_output.spef
