@@ -232,3 +232,13 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 3 via spacing faults (``signoff`` drc)
      - see ``runs/signoff.csv``
      - 85,893
+   * - route-5
+     - 1fb83ff, flow 5f3363f, ECO rounds be01508 and 08b6b24 (route-4's database)
+     - closing ECO, whole-block route, threshold-voltage round, GDS, ``signoff`` (extracted)
+     - +5.0
+     - 0.0
+     - +1.1 at FF
+     - 0 (global route)
+     - 0 (router); 2 via spacing faults (``signoff`` drc)
+     - 11,713 (``signoff`` cell area)
+     - 86,034
