@@ -144,8 +144,8 @@ $(CLOSE_STAMP): $(ECO_STAMP)
 
 # threshold-voltage round (flow/eco_vt.tcl) on the closing round's routed database: the cells of the
 # paths that still miss setup by less than 3 ps take their SLVT twins, which keep every wire; written
-# as the variant NAME_vt, which gets its own fill, final report and GDS. the sign-off targets below
-# judge it.
+# as the variant NAME_vt, which gets its own fill, final report and GDS. the fixing round below takes
+# it up.
 VT_VARIANT := $(FLOW_VARIANT)_vt
 VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
 VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl)
@@ -163,6 +163,38 @@ $(VT_STAMP): $(CLOSE_STAMP)
 	PMX_ECO_INPUT=$(CLOSE_RESULTS) PMX_ECO_RESULTS=$(VT_RESULTS) $(ORFS_CLOSE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_8_vt
 	$(ORFS_VT) do-finish do-gds
+	touch $@
+
+# fixing ECO round (flow/eco_fix.tcl) on the threshold-voltage round's routed database: the nets with
+# a pin over 280 ps of slew are repaired by the resizer, each cell under a V1 marker of sign-off's
+# drc check on that round's GDS moves by one site, setup and hold are repaired with 10 ps margins,
+# and the whole block is routed again from a new global route.
+# written as the variant NAME_fix, which gets its own fill, final report and GDS; the sign-off targets
+# below judge it. the drc check fails while there are markers, so its status is not taken; its report
+# must exist, and the round fails without it.
+FIX_VARIANT := $(FLOW_VARIANT)_fix
+FIX_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIX_VARIANT)
+VT_DRC := $(CURDIR)/build/signoff/$(VT_VARIANT)-drc
+FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_markers.tcl)
+FIX_STAMP := $(FIX_RESULTS)/fix.$(FIX_KEY).stamp
+ORFS_FIX := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-fix
+eco-fix: $(FIX_STAMP)
+
+$(VT_DRC)/report.json: $(VT_STAMP)
+	signoff run signoff/pmx.toml -D variant=$(VT_VARIANT) --only drc --out $(VT_DRC) -j $(NUM_CORES) || true
+	test -f $(VT_DRC)/report.json -a -f $(VT_DRC)/drc/violations.txt
+	touch $@
+
+$(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
+	rm -f $(FIX_RESULTS)/fix.*.stamp
+	mkdir -p $(FIX_RESULTS)
+	cp $(VT_RESULTS)/1_2_yosys.v $(VT_RESULTS)/1_synth.sdc $(FIX_RESULTS)/
+	PMX_ECO_INPUT=$(VT_RESULTS) PMX_ECO_RESULTS=$(FIX_RESULTS) PMX_ECO_DRC=$(VT_DRC) $(ORFS_VT) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_9_fix
+	$(ORFS_FIX) do-finish do-gds
 	touch $@
 
 # checks on the placed design
@@ -213,23 +245,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: eco-vt
-	scripts/scan_shift.py $(VT_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: eco-fix
+	scripts/scan_shift.py $(FIX_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: eco-vt
+clock-insertion: eco-fix
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(VT_RESULTS)/6_final.odb PMX_SPEF=$(VT_RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_SPEF=$(FIX_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: eco-vt
-	PMX_DB=$(VT_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: eco-fix
+	PMX_DB=$(FIX_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: eco-vt
-	PMX_DB=$(VT_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: eco-fix
+	PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -255,24 +287,24 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: eco-vt
+views: eco-fix
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(VT_RESULTS)/6_final.odb PMX_SPEF=$(VT_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_SPEF=$(FIX_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(VT_RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(VT_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(VT_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(FIX_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(FIX_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
 # proof takes about 20 minutes on one thread and runs beside the others.
-signoff: eco-vt
+signoff: eco-fix
 	status=0; \
 	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
-	signoff run signoff/pmx.toml -D variant=$(VT_VARIANT) --out build/signoff/$(VT_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(FIX_VARIANT) --out build/signoff/$(FIX_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

@@ -99,13 +99,14 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 and, for
 | `make ci` | The test command: `signoff` lock, design, bench and mutant checks, the four-state check, the flow through placement with its checks, and the early check |
 | `make place` | Synthesis, scan swap, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make final` | Clock tree, routing, fill, final report and GDS |
-| `make signoff` | `make eco-vt`, then the complete `signoff` run of the variant `NAME_vt` and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks, the register-cone proof; `SIGNOFF_FLAGS=--record` records the figures. The runs of record used `FLOW_VARIANT=depth NUM_CORES=12` |
+| `make signoff` | `make eco-fix`, then the complete `signoff` run of the variant `NAME_fix` and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks, the register-cone proof; `SIGNOFF_FLAGS=--record` records the figures. The runs of record used `FLOW_VARIANT=depth NUM_CORES=12` |
 | `make eco` | ECO round on the routed database (`flow/eco_extract.tcl`, `flow/eco.tcl`): port buffers, slew, setup and hold repair on extracted parasitics and a detailed route, as the variant `NAME_eco` with its own fill, final report and GDS |
 | `make eco-close` | Closing ECO round on the first round's result (`flow/eco_close.tcl`): the drc check of `signoff` on the first round's GDS, late port registers' gates off their leaf buffers, setup and hold repair with 10 ps margins, a new global route and a whole-block detailed route, as the variant `NAME_close` |
 | `make eco-vt` | Threshold-voltage round (`flow/eco_vt.tcl`): cells of paths under a 3 ps setup margin take their SLVT twins, no wire changes; the variant `NAME_vt` with its own fill, final report and GDS |
+| `make eco-fix` | Fixing round (`flow/eco_fix.tcl`) on the threshold-voltage variant: the drc check of `signoff` on its GDS; nets with a pin over 280 ps of slew repaired by the resizer with every other net held; each cell under a V1 drc marker moved by one site; setup and hold repair with 10 ps margins; a new global route and a whole-block detailed route, as the variant `NAME_fix` with its own fill, final report and GDS |
 | `make register-cones` | Proof of the four `u_setup` delta vectors' next states against the RTL on the synthesized netlist, with merged registers tied (about 20 minutes); `make register-cones-bad` must fail on a changed copy |
 | `make clock-insertion` | Insertion delay and skew over every flop, clock gate and bank clock pin, one corner a session |
-| `make views` | Hand-off views of the threshold-voltage variant: abstract LEF, a Liberty model and parasitics for SS, TT and FF (one corner a session), netlist, SDC and GDS in `build/views` |
+| `make views` | Hand-off views of the fixing variant: abstract LEF, a Liberty model and parasitics for SS, TT and FF (one corner a session), netlist, SDC and GDS in `build/views` |
 | `make model` | The Murphi models of link ordering and the reorder buffer |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make xcheck` | Four-state Icarus run: no control output unknown after reset |
