@@ -168,10 +168,9 @@ $(VT_STAMP): $(CLOSE_STAMP)
 # fixing ECO round (flow/eco_fix.tcl) on the threshold-voltage round's routed database: the nets with
 # a pin over 280 ps of slew are repaired by the resizer, each cell under a V1 marker of sign-off's
 # drc check on that round's GDS moves by one site, setup and hold are repaired with 10 ps margins,
-# and the whole block is routed again from a new global route.
-# written as the variant NAME_fix, which gets its own fill, final report and GDS; the sign-off targets
-# below judge it. the drc check fails while there are markers, so its status is not taken; its report
-# must exist, and the round fails without it.
+# and the whole block is routed again from a new global route; written as the variant NAME_fix, which
+# gets its own fill, final report and GDS. the drc check fails while there are markers, so its status
+# is not taken; its report must exist, and the round fails without it.
 FIX_VARIANT := $(FLOW_VARIANT)_fix
 FIX_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIX_VARIANT)
 VT_DRC := $(CURDIR)/build/signoff/$(VT_VARIANT)-drc
@@ -195,6 +194,29 @@ $(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
 	PMX_ECO_INPUT=$(VT_RESULTS) PMX_ECO_RESULTS=$(FIX_RESULTS) PMX_ECO_DRC=$(VT_DRC) $(ORFS_VT) run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_9_fix
 	$(ORFS_FIX) do-finish do-gds
+	touch $@
+
+# second threshold-voltage round (flow/eco_vt.tcl again) on the fixing round's routed database,
+# whose whole-block route moved setup by about 20 ps from its repair (run route-6); written as the
+# variant NAME_fixvt, which gets its own fill, final report and GDS. the sign-off targets below
+# judge it.
+FIXVT_VARIANT := $(FLOW_VARIANT)_fixvt
+FIXVT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIXVT_VARIANT)
+FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl)
+FIXVT_STAMP := $(FIXVT_RESULTS)/fixvt.$(FIXVT_KEY).stamp
+ORFS_FIXVT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIXVT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-fixvt
+eco-fixvt: $(FIXVT_STAMP)
+
+$(FIXVT_STAMP): $(FIX_STAMP)
+	rm -f $(FIXVT_RESULTS)/fixvt.*.stamp
+	mkdir -p $(FIXVT_RESULTS)
+	cp $(FIX_RESULTS)/1_2_yosys.v $(FIX_RESULTS)/1_synth.sdc $(FIXVT_RESULTS)/
+	PMX_ECO_INPUT=$(FIX_RESULTS) PMX_ECO_RESULTS=$(FIXVT_RESULTS) $(ORFS_FIX) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_10_fixvt
+	$(ORFS_FIXVT) do-finish do-gds
 	touch $@
 
 # checks on the placed design
@@ -245,23 +267,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: eco-fix
-	scripts/scan_shift.py $(FIX_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: eco-fixvt
+	scripts/scan_shift.py $(FIXVT_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: eco-fix
+clock-insertion: eco-fixvt
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_SPEF=$(FIX_RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_SPEF=$(FIXVT_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: eco-fix
-	PMX_DB=$(FIX_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: eco-fixvt
+	PMX_DB=$(FIXVT_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: eco-fix
-	PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: eco-fixvt
+	PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -287,24 +309,24 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: eco-fix
+views: eco-fixvt
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(FIX_RESULTS)/6_final.odb PMX_SPEF=$(FIX_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_SPEF=$(FIXVT_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(FIX_RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(FIX_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(FIX_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(FIXVT_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(FIXVT_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(FIXVT_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
 # proof takes about 20 minutes on one thread and runs beside the others.
-signoff: eco-fix
+signoff: eco-fixvt
 	status=0; \
 	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
-	signoff run signoff/pmx.toml -D variant=$(FIX_VARIANT) --out build/signoff/$(FIX_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(FIXVT_VARIANT) --out build/signoff/$(FIXVT_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

@@ -242,3 +242,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 2 via spacing faults (``signoff`` drc)
      - 11,713 (``signoff`` cell area)
      - 86,034
+   * - route-6
+     - 1fb83ff, flow 5f3363f, ECO rounds c4f5eb2 (fixing) and the record's commit (second
+       threshold-voltage round) on route-5's database
+     - fixing ECO, whole-block route, threshold-voltage round, GDS, ``signoff`` (extracted)
+     - +9.5
+     - 0.0
+     - +4.4 at FF
+     - 0 (global route)
+     - 0 (router); 0 (``signoff`` drc, 77 windows)
+     - 11,716 (``signoff`` cell area)
+     - 86,070
