@@ -93,7 +93,10 @@ skew 41.3 ps; clock-pin slew 49.7 ps; power 41.2 mW; static drop 2.41% (16.9 mV)
 841,789 vias, no router violation; 86,072 placed cells (``signoff`` count). The drc deck read the
 same 77 of 384 windows as before, and a drc run on the fixing round's GDS alone
 (``build/signoff/depth_fix-drc``) gave the same. The V1.S.2 pending row was removed before the
-recorded run.
+recorded run. Two further draws of the drc windows on ``depth_fixvt`` (``signoff run signoff/pmx.toml -D
+variant=depth_fixvt --only drc --seed 2`` and ``--seed 3``, 77 windows each) also passed; the
+command does not report which windows a draw takes, so how far the three draws overlap, and how
+many of the 384 windows were read in all (at most 231), is not known.
 
 Own scripts
 -----------

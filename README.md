@@ -41,7 +41,7 @@ Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Clock pin | middle of the south edge | 14.6 um from it, just west of bank 0, which covers the middle (`scripts/check_floorplan.tcl`, limit 20 um) | runs cts-7, route-4 |
-| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs and drc pass in the 77 windows the deck read | run route-6 |
+| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs passes; drc passes in the 77 windows of the recorded run and in two more draws of 77 (`--seed` 2 and 3), at most 231 of 384 windows in all | run route-6 |
 | Netlist against RTL | equal | equiv passes; rtl reports 100 registers of the four `u_setup` delta vectors, a fault of the check; `scripts/register_cones.py` proves them equal on the synthesized netlist | run route-6 |
 | Power at 1.0 GHz | no target | 41.2 mW on the workload (`signoff` power, TT) | run route-6 |
 | Static IR drop | <= 3% | 2.41% (16.9 mV), feed points on the M7 straps (`signoff` ir) | run route-6 |
@@ -61,8 +61,8 @@ pass.
 
 Open, each in `signoff/pending`: slew on three pins at SS (electrical), the clock tree's skew
 (119.1 ps at SS against 80, 118.7 ps over the flops alone), the rtl check's fault, the placed cell
-count and the locked planned size. The drc deck reads 77 of the die's 384 windows; the others are
-not checked.
+count and the locked planned size. The drc deck reads 77 of the die's 384 windows a run; with two
+more draws (`--seed` 2 and 3) at most 231 were read, and the rest are not checked.
 
 Weaknesses of the ECO stages, seen in route-5 and route-6: on these databases an incremental
 detailed route stops on DRT-1231 at scan-enable pins of nets that no change touched
