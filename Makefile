@@ -148,7 +148,7 @@ $(CLOSE_STAMP): $(ECO_STAMP)
 # it up.
 VT_VARIANT := $(FLOW_VARIANT)_vt
 VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
-VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl)
+VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_swap.tcl)
 VT_STAMP := $(VT_RESULTS)/vt.$(VT_KEY).stamp
 ORFS_VT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -198,11 +198,11 @@ $(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
 
 # second threshold-voltage round (flow/eco_vt.tcl again) on the fixing round's routed database,
 # whose whole-block route moved setup by about 20 ps from its repair (run route-6); written as the
-# variant NAME_fixvt, which gets its own fill, final report and GDS. the sign-off targets below
-# judge it.
+# variant NAME_fixvt, which gets its own fill, final report and GDS. the slew round below takes it
+# up.
 FIXVT_VARIANT := $(FLOW_VARIANT)_fixvt
 FIXVT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIXVT_VARIANT)
-FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl)
+FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_swap.tcl)
 FIXVT_STAMP := $(FIXVT_RESULTS)/fixvt.$(FIXVT_KEY).stamp
 ORFS_FIXVT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIXVT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -218,6 +218,34 @@ $(FIXVT_STAMP): $(FIX_STAMP)
 		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_10_fixvt
 	$(ORFS_FIXVT) do-finish do-gds
 	touch $@
+
+# slew round (flow/eco_slew.tcl) on the second threshold-voltage round's routed database: the
+# driver of each net with a pin over 300 ps of slew takes its SLVT twin, which keeps every wire;
+# written as the variant NAME_slew, which gets its own fill, final report and GDS. it is the last
+# round, which the sign-off targets below judge.
+SLEW_VARIANT := $(FLOW_VARIANT)_slew
+SLEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SLEW_VARIANT)
+SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl)
+SLEW_STAMP := $(SLEW_RESULTS)/slew.$(SLEW_KEY).stamp
+ORFS_SLEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-slew
+eco-slew: $(SLEW_STAMP)
+
+$(SLEW_STAMP): $(FIXVT_STAMP)
+	rm -f $(SLEW_RESULTS)/slew.*.stamp
+	mkdir -p $(SLEW_RESULTS)
+	cp $(FIXVT_RESULTS)/1_2_yosys.v $(FIXVT_RESULTS)/1_synth.sdc $(SLEW_RESULTS)/
+	PMX_ECO_INPUT=$(FIXVT_RESULTS) PMX_ECO_RESULTS=$(SLEW_RESULTS) $(ORFS_FIXVT) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_11_slew
+	$(ORFS_SLEW) do-finish do-gds
+	touch $@
+
+# the last round, whose variant the sign-off targets, the own scripts and the views judge
+LAST_ROUND := eco-slew
+LAST_VARIANT := $(SLEW_VARIANT)
+LAST_RESULTS := $(SLEW_RESULTS)
 
 # checks on the placed design
 flow-ci: place
@@ -267,23 +295,23 @@ ci: bench xcheck xcheck-bad flow-ci early
 # own checks on the routed design, beside the signoff command
 .PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
 
-scan-shift: eco-fixvt
-	scripts/scan_shift.py $(FIXVT_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
+scan-shift: $(LAST_ROUND)
+	scripts/scan_shift.py $(LAST_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
 
 # insertion delay and skew are a hand-off figure: one session a corner
-clock-insertion: eco-fixvt
+clock-insertion: $(LAST_ROUND)
 	status=0; for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_SPEF=$(FIXVT_RESULTS)/6_final.spef \
+		PMX_CORNER=$$corner PMX_DB=$(LAST_RESULTS)/6_final.odb PMX_SPEF=$(LAST_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
 			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 
-check-cells: eco-fixvt
-	PMX_DB=$(FIXVT_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
+check-cells: $(LAST_ROUND)
+	PMX_DB=$(LAST_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/check_cells.tcl
 
-check-routed: eco-fixvt
-	PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+check-routed: $(LAST_ROUND)
+	PMX_DB=$(LAST_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
@@ -309,24 +337,24 @@ register-cones-bad: synth
 .PHONY: views
 VIEWS := build/views
 
-views: eco-fixvt
+views: $(LAST_ROUND)
 	mkdir -p $(VIEWS)
 	for corner in SS TT FF; do \
-		PMX_CORNER=$$corner PMX_DB=$(FIXVT_RESULTS)/6_final.odb PMX_SPEF=$(FIXVT_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
+		PMX_CORNER=$$corner PMX_DB=$(LAST_RESULTS)/6_final.odb PMX_SPEF=$(LAST_RESULTS)/6_final.spef PMX_OUT=$(VIEWS) \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/handoff_views.tcl \
 			2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
 	done
-	cp $(FIXVT_RESULTS)/6_final.v $(VIEWS)/pmx.v
-	cp $(FIXVT_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
-	cp $(FIXVT_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
+	cp $(LAST_RESULTS)/6_final.v $(VIEWS)/pmx.v
+	cp $(LAST_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
+	cp $(LAST_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
 # proof takes about 20 minutes on one thread and runs beside the others.
-signoff: eco-fixvt
+signoff: $(LAST_ROUND)
 	status=0; \
 	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
-	signoff run signoff/pmx.toml -D variant=$(FIXVT_VARIANT) --out build/signoff/$(FIXVT_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/pmx.toml -D variant=$(LAST_VARIANT) --out build/signoff/$(LAST_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

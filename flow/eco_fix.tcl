@@ -16,6 +16,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_swap.tcl]
 source [file join [file dirname [info script]] eco_markers.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
@@ -35,27 +36,6 @@ eco_report "before the fixing round"
 set slew_limit 320
 set select_slew 280
 set repair_slew 240
-
-# pins over a limit at either corner, from the checker's report; a line of the report that is
-# neither a header nor a pin is an error
-proc slew_violators {limit} {
-  set_max_transition $limit [current_design]
-  tee -variable report {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $report \n] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line match pin]} {
-      error "unparsed line in the slew report: $line"
-    }
-    if {$pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 
 set pins [slew_violators $slew_limit]
 utl::info FLW 992 "[llength $pins] pins over the $slew_limit ps limit"

@@ -7,10 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_swap.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 eco_constraints
@@ -22,38 +22,6 @@ eco_report "before the threshold-voltage round"
 # setup margin in ps, the unit of the constraints, for the difference between this timer and
 # sign-off's
 set margin 3
-
-# the SLVT twin of a master: NAME_ASAP7_75t_R or _L becomes NAME_ASAP7_75t_SL, with the same size
-# and the same pin shapes, or "" when there is none or it may not be used
-proc slvt_twin {master} {
-  global db
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name match stem vt]} {
-    return ""
-  }
-  set twin [$db findMaster ${stem}SL]
-  if {$twin eq "NULL" || [llength [get_lib_cells -quiet ${stem}SL]] == 0} {
-    return ""
-  }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern ${stem}SL]} {
-      return ""
-    }
-  }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    error "$name and ${stem}SL differ in size"
-  }
-  foreach mterm [$master getMTerms] {
-    set other [$twin findMTerm [$mterm getName]]
-    set box [$mterm getBBox]
-    set other_box [expr {$other eq "NULL" ? "" : [$other getBBox]}]
-    if {$other eq "NULL" || [$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin] ||
-        [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
-      error "$name and ${stem}SL differ at pin [$mterm getName]"
-    }
-  }
-  return ${stem}SL
-}
 
 set swapped {}
 for {set round 0} {$round < 10} {incr round} {

@@ -1,0 +1,105 @@
+# Slew round on the routed database of the second threshold-voltage round (flow/eco_vt.tcl on the
+# fixing round's database): the driver of every net with a pin over the slew limit less a margin,
+# at either corner, on the routed wires' parasitics, takes the SLVT twin of its master. The twins
+# have the same outline and pins (flow/eco_swap.tcl checks both), so no wire changes and the
+# extraction of the fixing round stays valid. A faster driver only shortens its paths, so the
+# round stops with an error where hold falls below zero and below its level before the round. It runs
+# through the flow's run target in the environment of the second threshold-voltage variant and
+# writes 5_route.odb and 5_route.sdc of the variant NAME_slew into PMX_ECO_RESULTS (make eco-slew).
+#
+# The fixing round repairs slew with buffers and sizes, which changes wires: a routed database can
+# only be rerouted here as a whole (run route-6), and that route moves timing and lengthens other
+# nets. Three pins were over the 320 ps limit after it, on two nets of an x1 driver each with about
+# 21 and 23 fF of wire: the drive of the driver, not the wire alone, sets their slew.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_swap.tcl]
+set out $::env(PMX_ECO_RESULTS)
+set input $::env(PMX_ECO_INPUT)
+file mkdir $out
+set block [ord::get_db_block]
+
+eco_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $input/eco_output.spef
+}
+eco_report "before the slew round"
+
+# slew limits in ps, the unit of the constraints: the cells' Liberty limit, and the level above
+# which a net's driver is swapped; the margin stands for the difference between this timer and
+# sign-off's (none so far on this extraction) and for a pin that the swap brings only just under
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+set slew_limit 320
+set select_slew 300
+set hold_before [worst_hold]
+
+# the drivers of the nets over the level, in passes until one swaps nothing; the pins that the last
+# pass finds over the level are listed with the reason why their driver stays: a net driven by a
+# port or a macro, a held cell, a cell without a twin, or a driver that is SLVT already
+set swapped {}
+set swapped_cells [dict create]
+for {set pass 0} {$pass < 5} {incr pass} {
+  set count 0
+  set left {}
+  set pass_cells [dict create]
+  foreach pin [slew_violators $select_slew] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      lappend left "$pin (net [get_full_name $net] has no single driving cell pin)"
+      continue
+    }
+    set cell [get_cells -of_objects $drivers]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[dict exists $pass_cells [$inst getName]]} {
+      continue
+    }
+    dict set pass_cells [$inst getName] 1
+    if {[dict exists $swapped_cells [$inst getName]]} {
+      lappend left "$pin (driver [get_full_name $cell] took its SLVT twin in an earlier pass)"
+      continue
+    }
+    if {[$master isBlock] || [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      lappend left "$pin (driver [get_full_name $cell] is a macro, held, or drives a clock net)"
+      continue
+    }
+    set twin [slvt_twin $master]
+    if {$twin eq ""} {
+      lappend left "$pin (driver [get_full_name $cell] [$master getName] has no usable SLVT twin)"
+      continue
+    }
+    lappend swapped "[get_full_name $cell] [$master getName] $twin for $pin"
+    dict set swapped_cells [$inst getName] 1
+    replace_cell $cell $twin
+    incr count
+  }
+  utl::info FLW 970 "pass $pass: $count drivers swapped to SLVT"
+  if {$count == 0} {
+    break
+  }
+}
+foreach line $swapped {
+  puts "swapped $line"
+}
+foreach line [lsort -unique $left] {
+  utl::warn FLW 971 "over $select_slew ps and left: $line"
+}
+utl::info FLW 972 "[llength $swapped] drivers swapped to SLVT"
+eco_report "after the slew round, on the same wires"
+
+set hold_after [worst_hold]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  error "the swaps took hold from $hold_before to $hold_after ps"
+}
+set pins [slew_violators $slew_limit]
+utl::info FLW 973 "[llength $pins] pins over the $slew_limit ps limit after the round: [join $pins {, }]"
+
+set_max_transition $slew_limit [current_design]
+write_db $out/5_route.odb
+write_sdc $out/5_route.sdc
+file copy -force $input/eco_output.spef $out/eco_output.spef
