@@ -253,3 +253,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 0 (``signoff`` drc, 77 windows)
      - 11,716 (``signoff`` cell area)
      - 86,070
+   * - route-7
+     - 1fb83ff, ECO rounds as route-6, slew round of the record's commit on route-6's database
+     - slew round (three drivers to their SLVT twins, no wire changed), GDS, ``signoff``
+       (extracted)
+     - +9.5
+     - 0.0
+     - +4.4 at FF
+     - 0 (global route, route-6)
+     - 0 (router, route-6); 0 (``signoff`` drc, 77 windows)
+     - 11,716 (``signoff`` cell area)
+     - 86,070

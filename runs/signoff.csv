@@ -15,7 +15,7 @@ pmx,exceptions,14
 pmx,hold_slack_ns,0.004375
 pmx,max_delays_ns,1
 pmx,period_ns,1
-pmx,power_mw,41.1728
+pmx,power_mw,41.1731
 pmx,setup_slack_ns,0.009529
 pmx,synth_cells,72045
 pmx,timed_endpoints,48848
