@@ -89,7 +89,11 @@ FF, +16.4 at TT, +36.8 at SS (both modes); port skew 41.3 ps; clock-pin slew 49.
 mW; static drop 2.41% (16.9 mV, VSS); 639.1 mm of wire, no router violation; 86,070 placed cells
 (``scripts/check_cells.tcl``). The drc deck read 77 of the die's 384 windows; the final DEF
 differs from route-6's in the three swapped cells' masters only (a diff of the two files, wires
-and fill included), and the other 307 windows are not checked.
+and fill included). Five more draws on ``depth_slew`` (``signoff run signoff/pmx.toml -D
+variant=depth_slew --only drc --seed N`` for N = 2 to 6, 77 windows each, 350 to 390 s each)
+passed too. The command does not say which windows a draw takes; a count from the bounding boxes
+of the window files it writes failed, since shapes reach over the window edges, so how many of
+the 384 windows the six draws read together is not known.
 
 Every check of the command passes but rtl, whose fault is the tool row of ``signoff/pending``;
 an ``--only rtl`` run on route-6's database earlier the same day (``build/signoff/rtl-retry4``)

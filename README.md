@@ -40,7 +40,7 @@ Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Clock pin | middle of the south edge | 14.6 um from it, just west of bank 0, which covers the middle (`scripts/check_floorplan.tcl`, limit 20 um) | runs cts-7, route-4 |
-| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs passes; drc passes in the 77 windows of the recorded run; on route-6's GDS, which differs in three cells' masters, it also passed two more draws of 77 (`--seed` 2 and 3), at most 231 of 384 windows in all | runs route-7, route-6 |
+| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs passes; drc passes in the 77 windows of the recorded run and in five more draws of 77 (`--seed` 2 to 6); the command does not say which windows a draw takes, so how many of the 384 were read is not known | run route-7 |
 | Netlist against RTL | equal | equiv passes; rtl reports 100 registers of the four `u_setup` delta vectors, a fault of the check; `scripts/register_cones.py` proves them equal on the synthesized netlist | run route-7 |
 | Power at 1.0 GHz | no target | 41.2 mW on the workload (`signoff` power, TT) | run route-7 |
 | Static IR drop | <= 3% | 2.41% (16.9 mV), feed points on the M7 straps (`signoff` ir) | run route-7 |
@@ -61,8 +61,9 @@ grid, crossings and the constraint checks.
 Open, each in `signoff/pending`: the rtl check's fault (a `tool:` row, tried again on route-7 with
 the same 100 registers; `scripts/register_cones.py` stands in), the clock tree's skew (119.1 ps
 at SS against 80, 118.7 ps over the flops alone), the placed cell count and the locked planned
-size. The drc deck reads 77 of the die's 384 windows a run; with two more draws (`--seed` 2 and
-3, on route-6's GDS) at most 231 were read, and the rest are not checked.
+size. The drc deck reads 77 of the die's 384 windows a run; six draws on route-7's GDS (the
+recorded run and `--seed` 2 to 6) passed, and since the command does not say which windows a draw
+takes, the windows that none of them read are not known.
 
 Weaknesses of the ECO stages, seen in route-5 to route-7: on these databases an incremental
 detailed route stops on DRT-1231 at scan-enable pins of nets that no change touched
