@@ -132,3 +132,17 @@ database into a scratch folder: its ``5_route.odb`` was byte for byte equal to t
 ``depth_vt`` database, with the same 37 swaps. The changed ``flow/eco_fix.tcl`` was run as a dry
 run on ``depth_vt`` up to its list of nets over 280 ps, which equalled the recorded one (54 pins
 over 320 ps, the same 7 nets); it was stopped there, and its repair and route were not rerun.
+
+Clock skew, read for the next step
+----------------------------------
+
+A scratch copy of ``scripts/clock_insertion.tcl`` that also wrote every sink's arrivals at SS on
+``depth_slew`` gave the same 305.9 and 119.1 ps. The script's skew is the latest late arrival less
+the earliest early arrival, so the constraints' 5% derates count in it: the earliest sink, the
+clock gate ``u_lane1.u_stage1_gate.u_icg_clone_2``, reads 186.8 ps early and 213.6 ps late. The
+late arrivals alone span 93.7 ps (212.2 to 305.9); 11,537 of the 11,589 sinks lie in one 80 ps
+band of them, and the 162 sinks over 292.2 ps are all lane flops (105 in ``u_lane0``, among them
+``write_data`` and ``stage2_record``, and 57 in ``u_lane1``, among them ``g_entry``). Meeting 80 ps
+as the script measures it needs the tree's spread to fall by about 40 ps, either by delaying the
+early branches (the gates' clones and the ``u_cfg`` and ``u_link_in`` flops near 212 ps) or by
+bringing the late lane leaves in; either changes the tree and needs a route.
