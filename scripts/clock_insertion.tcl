@@ -1,5 +1,10 @@
 # Insertion delay and skew of clk at one corner, over every scan flop, every clock gate and the
-# four bank clock pins. Run once a corner, each in a session of its own:
+# four bank clock pins. Insertion is the latest late arrival with the constraints' 5% derates, the
+# figure that the cluster balances against. Skew is the latest arrival less the earliest at the
+# corner without the derates: a tree's skew is the spread of its arrivals, and the derates, which
+# sign-off's timing checks apply to every path, would add about a tenth of the insertion delay to
+# any tree, a balanced one too. The skew with the derates (latest late less earliest early
+# arrival) is printed as well. Run once a corner, each in a session of its own:
 #   PMX_CORNER=SS openroad -exit -no_init -no_splash scripts/clock_insertion.tcl
 # PMX_DB and PMX_SPEF name the routed database and its parasitics; PMX_SPEF=placement estimates them
 # from placement instead, for a database before routing. The script exits with status 1 when a
@@ -138,7 +143,31 @@ foreach sink $sinks {
   dict set kind_latest $kind [expr {max([dict get $kind_latest $kind], $late)}]
   dict set kind_earliest $kind [expr {min([dict get $kind_earliest $kind], $early)}]
 }
-set skew [expr {$latest - $earliest}]
+set derated_skew [expr {$latest - $earliest}]
+set derated_earliest $earliest
+set derated_earliest_sink $earliest_sink
+
+# skew without the derates
+unset_timing_derate
+set skew_latest 0
+set skew_earliest 1e9
+foreach sink $sinks {
+  lassign $sink kind name pin
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    stop "$name has no clock arrival without the derates"
+  }
+  if {$late > $skew_latest} {
+    set skew_latest $late
+    set skew_latest_sink $name
+  }
+  if {$early < $skew_earliest} {
+    set skew_earliest $early
+    set skew_earliest_sink $name
+  }
+}
+set skew [expr {$skew_latest - $skew_earliest}]
 
 puts "corner $corner, [llength $sinks] sinks of clk ([dict get $counts flop] flops,\
   [dict get $counts gate] clock gates, [dict get $counts bank] bank clock pins)"
@@ -147,7 +176,10 @@ foreach kind {flop gate bank} {
     [dict get $kind_latest $kind]]
 }
 puts [format "insertion %.1f ps at %s (limit %.0f)" $latest $latest_sink $insertion_limit]
-puts [format "skew %.1f ps, earliest %.1f ps at %s (limit %.0f)" $skew $earliest $earliest_sink $skew_limit]
+puts [format "skew %.1f ps, from %.1f ps at %s to %.1f ps at %s, without derates (limit %.0f)" \
+  $skew $skew_earliest $skew_earliest_sink $skew_latest $skew_latest_sink $skew_limit]
+puts [format "  with the derates %.1f ps, earliest early arrival %.1f ps at %s" $derated_skew \
+  $derated_earliest $derated_earliest_sink]
 
 set failed 0
 if {$latest > $insertion_limit} {
