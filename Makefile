@@ -221,8 +221,7 @@ $(FIXVT_STAMP): $(FIX_STAMP)
 
 # slew round (flow/eco_slew.tcl) on the second threshold-voltage round's routed database: the
 # driver of each net with a pin over 300 ps of slew takes its SLVT twin, which keeps every wire;
-# written as the variant NAME_slew, which gets its own fill, final report and GDS. it is the last
-# round, which the sign-off targets below judge.
+# written as the variant NAME_slew, which gets its own fill, final report and GDS.
 SLEW_VARIANT := $(FLOW_VARIANT)_slew
 SLEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SLEW_VARIANT)
 SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl)
@@ -242,10 +241,50 @@ $(SLEW_STAMP): $(FIXVT_STAMP)
 	$(ORFS_SLEW) do-finish do-gds
 	touch $@
 
+# skew rounds on the slew round's routed database. the buffer step (flow/eco_skew_buffer.tcl) puts a
+# buffer in front of each early sink that shares its net with other cells of the tree, and routes
+# the changed nets incrementally, as the variant NAME_skewbuf; the swap step (flow/eco_skew.tcl)
+# gives the clock buffers and gates whose sinks are all early a slower twin, which keeps every
+# wire, as the variant NAME_skew, which gets its own fill, final report and GDS. it is the last
+# round, which the sign-off targets below judge.
+SKEWBUF_VARIANT := $(FLOW_VARIANT)_skewbuf
+SKEWBUF_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEWBUF_VARIANT)
+SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_tree.tcl)
+SKEWBUF_STAMP := $(SKEWBUF_RESULTS)/skewbuf.$(SKEWBUF_KEY).stamp
+ORFS_SKEWBUF := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEWBUF_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+SKEW_VARIANT := $(FLOW_VARIANT)_skew
+SKEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEW_VARIANT)
+SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl)
+SKEW_STAMP := $(SKEW_RESULTS)/skew.$(SKEW_KEY).stamp
+ORFS_SKEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-skew-buffer eco-skew
+eco-skew-buffer: $(SKEWBUF_STAMP)
+eco-skew: $(SKEW_STAMP)
+
+$(SKEWBUF_STAMP): $(SLEW_STAMP)
+	rm -f $(SKEWBUF_RESULTS)/skewbuf.*.stamp
+	mkdir -p $(SKEWBUF_RESULTS)
+	cp $(SLEW_RESULTS)/1_2_yosys.v $(SLEW_RESULTS)/1_synth.sdc $(SKEWBUF_RESULTS)/
+	PMX_ECO_INPUT=$(SLEW_RESULTS) PMX_ECO_RESULTS=$(SKEWBUF_RESULTS) $(ORFS_SLEW) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_skew_buffer.tcl RUN_LOG_NAME_STEM=5_12_skew_buffer
+	touch $@
+
+$(SKEW_STAMP): $(SKEWBUF_STAMP)
+	rm -f $(SKEW_RESULTS)/skew.*.stamp
+	mkdir -p $(SKEW_RESULTS)
+	cp $(SKEWBUF_RESULTS)/1_2_yosys.v $(SKEWBUF_RESULTS)/1_synth.sdc $(SKEW_RESULTS)/
+	PMX_ECO_INPUT=$(SKEWBUF_RESULTS) PMX_ECO_RESULTS=$(SKEW_RESULTS) $(ORFS_SKEWBUF) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_13_skew
+	$(ORFS_SKEW) do-finish do-gds
+	touch $@
+
 # the last round, whose variant the sign-off targets, the own scripts and the views judge
-LAST_ROUND := eco-slew
-LAST_VARIANT := $(SLEW_VARIANT)
-LAST_RESULTS := $(SLEW_RESULTS)
+LAST_ROUND := eco-skew
+LAST_VARIANT := $(SKEW_VARIANT)
+LAST_RESULTS := $(SKEW_RESULTS)
 
 # checks on the placed design
 flow-ci: place

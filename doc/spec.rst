@@ -213,7 +213,16 @@ enable so that each gate drives at most 24 flops directly, spread over at most 5
 width plus height. The gates are then leaves of one tree with the free flops and the banks,
 and a gate's own delay is the only gap between its clock pin and its flops. After the tree,
 sinks that the builder left on its last level get a leaf buffer, so that every sink is the
-same number of buffers from the clock pin, and the cloned enable nets are repaired. Chains are stitched before the cloning, so they
+same number of buffers from the clock pin, and the cloned enable nets are repaired. Once
+routed, the tree is balanced by a skew round: the buffers and gates whose sinks are all early
+take a slower twin of the same outline (LVT or RVT for SLVT), and an early sink that shares
+its net with other cells of the tree gets a buffer of its own.
+
+Insertion delay is the latest late arrival of ``clk`` at a sink (every flop, every clock
+gate, the four bank clock pins) with the constraints' 5% derates, at each corner. Skew is
+the latest less the earliest arrival at a corner without the derates: the derates, which
+the timing checks apply to every path, would add about a tenth of the insertion delay to a
+balanced tree too. Chains are stitched before the cloning, so they
 follow the gates of the RTL. The flow leaves ``scan_en`` free of case analysis, so that repair buffers its
 11,000 loads, and times it at the 10 ns shift period at which the test controller changes
 it. ``signoff`` holds it at 0 or 1 by case analysis in its two modes and does not time it.
