@@ -197,6 +197,9 @@ module pmx_tb;
 
   // watchdog
   logic [7:0] reset_low_history = 8'h00;
+  // set once the power-on reset has reached the core; outputs before it are not judged, since
+  // the netlist's registers start from random values in gate-level runs
+  bit reset_reached = 1'b0;
   int watch_hang = 0;
   int watch_link = 0;
   int quiet_cycles = 0;
@@ -379,7 +382,10 @@ module pmx_tb;
       fail($sformatf("port open while the core is in reset: vl_ready %b fl_ready %b pr_valid %b", vl_ready, fl_ready,
                      pr_valid));
     end
-    if (pr_valid == 2'b10) begin
+    if (reset_low_history[3] && reset_low_history[4]) begin
+      reset_reached = 1'b1;
+    end
+    if (reset_reached && pr_valid == 2'b10) begin
       fail("pr_valid is 2'b10");
     end
 
