@@ -264,3 +264,15 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router, route-6); 0 (``signoff`` drc, 77 windows)
      - 11,716 (``signoff`` cell area)
      - 86,070
+   * - route-8
+     - 1fb83ff, ECO rounds as route-7, skew rounds 9bab596 on route-7's database, bench
+       6879de2
+     - skew rounds (one clock-gate buffer and a whole-block route; 34 clock buffers to their LVT
+       or RVT twins), GDS, ``signoff`` (extracted)
+     - +6.5
+     - 0.0
+     - +6.0 at FF
+     - 0 (global route)
+     - 0 (router); 0 (``signoff`` drc, 77 windows)
+     - 11,716 (``signoff`` cell area)
+     - 86,071
