@@ -125,7 +125,9 @@ figures equal the first run's: setup +6.5 ps at SS (``u_setup.area_leading_zeros
 command's own clock figures 253.2 ps of mean latency and 62.0 ps of skew (84.2 on route-7); 41.1
 mW; 2.41% of drop; 639.1 mm of wire; 86,073 placed cells by its count; coverage 99.6% of lines and
 99.2% of branches; mutants 30 of 30 and 20 of 20. drc passed in 77 of the 384 windows, at the
-default seed; no other draw was run on this GDS.
+default seed. Four more draws on ``depth_skew`` (``signoff run signoff/pmx.toml -D
+variant=depth_skew --only drc --seed N`` for N = 2 to 5, 77 windows each, 557 to 583 s each at six
+threads) passed too; which windows they read is not reported.
 
 Own scripts, each run inside ``make signoff``:
 
@@ -159,4 +161,4 @@ Hand-off views
 route-7), so the fast view does not carry the slow delays.
 
 Not run in this record: ``make signoff`` from an empty ``build/`` through all eight ECO stages;
-more drc window draws on this GDS.
+a drc draw at ``--seed 6`` on this GDS.

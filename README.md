@@ -41,7 +41,7 @@ Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run
 | Starting utilization | 48% | 48.5% after the scan swap | run place-3 |
 | Outline | 1.6:1 | core aspect 1.603 | run place-3 |
 | Clock pin | middle of the south edge | 14.6 um from it, just west of bank 0, which covers the middle (`scripts/check_floorplan.tcl`, limit 20 um) | runs cts-7, route-4 |
-| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs passes; drc passes in the 77 windows of the recorded run, and passed in the first run on the same GDS; route-7's GDS passed six draws (`--seed` 1 to 6); the command does not say which windows a draw takes, so how many of the 384 were read is not known | run route-8 |
+| Routing | no overflow, clean | no global-route overflow, no router violation (`signoff` routing); lvs passes; drc passes in the 77 windows of the recorded run, in the first run on the same GDS and in four more draws of 77 (`--seed` 2 to 5); the command does not say which windows a draw takes, so how many of the 384 were read is not known | run route-8 |
 | Netlist against RTL | equal | equiv passes; rtl reports 100 registers of the four `u_setup` delta vectors, a fault of the check; `scripts/register_cones.py` proves them equal on the synthesized netlist | run route-8 |
 | Power at 1.0 GHz | no target | 41.1 mW on the workload (`signoff` power, TT) | run route-8 |
 | Static IR drop | <= 3% | 2.41% (16.9 mV), feed points on the M7 straps (`signoff` ir) | run route-8 |
@@ -64,8 +64,8 @@ database alone with `--only rtl` and in route-8's complete run, with the same 10
 `scripts/register_cones.py` stands in), the placed cell count and the locked planned size. Not
 in `signoff/pending`, since no check of the command judges it: `make signoff` from an empty
 `build/` through the eight ECO stages has not run in one go. The drc deck reads 77 of the die's
-384 windows a run; route-8's GDS passed both runs of `make signoff` at the default seed and route-7's
-GDS six draws, and since the command does not say which
+384 windows a run; route-8's GDS passed both runs of `make signoff` at the default seed and four
+more draws (`--seed` 2 to 5), and since the command does not say which
 windows a draw takes, the windows that none of them read are not known.
 
 Skew is judged without the 5% derates since route-8 (`scripts/clock_insertion.tcl`, and the
