@@ -1,0 +1,94 @@
+rebuild-1: the whole chain from an empty build folder
+=====================================================
+
+A fresh clone of commit 7418f68 with an empty ``build/`` (a link to a new, empty folder) ran
+``make signoff FLOW_VARIANT=depth NUM_CORES=12``, the one command, from 19:53:53 on (UTC): synthesis,
+floorplan, placement, clock tree, routing, then the eight ECO stages (first ECO, closing,
+threshold voltage, fixing, threshold voltage again, slew, the skew rounds' buffer and swap steps)
+and the sign-off. Nothing was copied from an earlier build, and no stamp was set by hand.
+
+Each stage's database and netlist was compared, by SHA-1 of the file, with the one of the same
+name in the working build that route-8 and the earlier route runs made stage by stage (several
+of them with stamps set by hand, see ``runs/route-5.rst`` and ``runs/route-8.rst``).
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (make target)
+     - Stamp written
+     - Minutes
+   * - synthesis
+     - 19:56:18
+     - 2
+   * - floorplan and scan swap
+     - 19:58:59
+     - 3
+   * - placement and scan stitching
+     - 20:13:52
+     - 15
+   * - clock tree and repair
+     - 20:20:59
+     - 7
+   * - routing, fill, final report, GDS (``make final``)
+     - 21:04:17
+     - 43
+   * - first ECO (``make eco``)
+     - 21:56:04
+     - 52
+   * - closing (``make eco-close``, with its drc run)
+     - 22:49:13
+     - 53
+   * - threshold voltage (``make eco-vt``)
+     - 22:57:55
+     - 9
+   * - fixing (``make eco-fix``, with its drc run)
+     - 23:52:16
+     - 54
+   * - threshold voltage again (``make eco-fixvt``)
+     - 23:59:57
+     - 8
+   * - slew (``make eco-slew``)
+     - 00:07:37
+     - 8
+   * - skew buffer step (``make eco-skew-buffer``)
+     - 00:51:27
+     - 44
+   * - skew swap step (``make eco-skew``)
+     - 01:00:51
+     - 9
+
+Five hours and seven minutes from the empty folder to the database that the sign-off judges,
+at twelve threads. The detailed routes took 31 to 33 GB at their peaks. The buffer step's
+detailed route gave the same violation counts at each iteration as in route-8 (22,016, 3,751,
+2,947, ... 0); the step ran to its end this time, and its stamp's key is the one set by hand in
+route-8.
+
+Comparison with the working build
+---------------------------------
+
+The comparison (``sha1sum`` of every ``.odb`` and ``.v`` in each variant's results folder, and
+``diff`` of the rest of the final stage's files) gave:
+
+- every database (``1_synth.odb`` to ``5_route.odb`` of the base variant, and ``5_route.odb``,
+  ``6_1_fill.odb`` and ``6_final.odb`` of each ECO variant) and every final netlist
+  (``6_final.v``): 44 files, all equal;
+- ``1_2_yosys.v``, which each variant folder holds a copy of, differs only in the source paths
+  that synthesis writes into its attributes (the clone's folder): with the folder name replaced,
+  all nine copies are equal;
+- ``depth_skew``: ``6_final.def`` equal; ``6_final.sdc`` and ``6_final.spef`` differ only in the
+  date line of their headers; ``6_final.gds`` has the same length, and a walk over its records
+  (``/tmp`` script, not kept) found 213 records that differ, all library and structure headers
+  (BGNLIB, BGNSTR), which carry the write date, and no other.
+
+So the committed files rebuild route-8's layout exactly, and the stamps that route-5 and route-8
+set by hand named the databases that the scripts make.
+
+Sign-off
+--------
+
+The sign-off part of ``make signoff`` (the ``signoff`` run of ``depth_skew`` at twelve threads,
+the own scripts and the register-cone proof beside it) started at 01:00:51 and was still running
+when this record was first written.

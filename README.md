@@ -20,7 +20,8 @@ FF, both modes), slew and capacitance, port skew (31.8 ps against 50), clock sle
 pass, and the own clock script now passes insertion and skew at every corner (75.5 ps of skew at
 SS). Open: the rtl check's fault on 100 `u_setup` registers, for which an own proof,
 `scripts/register_cones.py`, stands in; the placed cell count; and an end-to-end `make signoff`
-from an empty `build/`, which has not run.
+from an empty `build/`, which in run rebuild-1 rebuilt every stage's database and netlist equal,
+byte for byte, to route-8's, whose sign-off part is recorded in `runs/rebuild-1.rst`.
 
 Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run in `runs/`.
 
@@ -60,7 +61,8 @@ setup, hold, slew and capacitance, port skew, clock slew, drc, structure, equiv,
 routing, power, ir, grid, crossings and the constraint checks.
 
 Open, each in `signoff/pending`: the rtl check's fault (a `tool:` row, tried again on route-7's
-database alone with `--only rtl` and in route-8's complete run, with the same 100 registers;
+database alone with `--only rtl`, in route-8's complete run and once more on route-8's database
+alone with `--only rtl`, with the same 100 registers each time;
 `scripts/register_cones.py` stands in), the placed cell count and the locked planned size. Not
 in `signoff/pending`, since no check of the command judges it: `make signoff` from an empty
 `build/` through the eight ECO stages has not run in one go. The drc deck reads 77 of the die's
