@@ -11,6 +11,10 @@ Each stage's database and netlist was compared, by SHA-1 of the file, with the o
 name in the working build that route-8 and the earlier route runs made stage by stage (several
 of them with stamps set by hand, see ``runs/route-5.rst`` and ``runs/route-8.rst``).
 
+.. image:: route-8.png
+
+The picture is route-8's: the rebuilt database is the same file (below).
+
 Stage times
 -----------
 
@@ -90,5 +94,41 @@ Sign-off
 --------
 
 The sign-off part of ``make signoff`` (the ``signoff`` run of ``depth_skew`` at twelve threads,
-the own scripts and the register-cone proof beside it) started at 01:00:51 and was still running
-when this record was first written.
+the own scripts and the register-cone proof beside it) started at 01:00:51 and ended at 01:20;
+``make`` exited with an error, as it must while checks are open (``check_cells.tcl`` fails on the
+cell count and the command gives SIGNOFF OPEN).
+
+``signoff``: SIGNOFF OPEN, 27 checks pass, only rtl is open, with the same 100 ``u_setup``
+registers as the tool row of ``signoff/pending`` names. A field-by-field comparison of its
+``report.json`` with route-8's recorded run found every figure and status equal except the
+seconds each check took, the bench's simulation time (0.53 against 0.60 s), the build folder in
+paths, and the lock check: the clone has no locked limits beside it, so the command reported
+lock as not applicable there (``there is no ../shared/lock`` in its note), where route-8's run
+compared and passed it. The record check compared the run's 23 figures with ``runs/signoff.csv``
+and passed. So setup +6.5 ps at SS, hold +6.0 ps at FF, port skew 31.8 ps, clock slew 49.7 ps,
+41.1 mW, 2.41% of drop; drc passed in the 77 windows of the default draw; coverage 99.6% of lines
+and 99.2% of branches; gatesim 18 of 18.
+
+Own scripts, from the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - four-state reset check
+     - XCHECK PASS; the bad input fails (50 unknown samples) as it must
+   * - ``scripts/scan_shift.py``
+     - PASS, 8 chains, 11,150 flops, 3,228 cycles, on the final netlist
+   * - ``scripts/clock_insertion.tcl``
+     - PASS at SS, TT and FF: insertion 305.2, 243.0 and 210.5 ps; skew 75.5, 65.3 and 63.4 ps,
+       as in route-8
+   * - ``scripts/check_cells.tcl``
+     - CELLS FAIL on the count (placed cells outside the planned range), as in route-8
+   * - ``scripts/check_floorplan.tcl`` and the chain checks
+     - clean
+   * - ``scripts/register_cones.py``
+     - CONES PASS
+
+Not run in this record: ``make views`` in the clone (route-8's views were written from a
+byte-equal database), a drc draw at another seed.

@@ -276,3 +276,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 0 (``signoff`` drc, 77 windows)
      - 11,716 (``signoff`` cell area)
      - 86,071
+   * - rebuild-1
+     - 7418f68, fresh clone, empty ``build/``
+     - ``make signoff`` from synthesis through the eight ECO stages and the sign-off; every
+       database and netlist byte-equal to route-8's
+     - +6.5
+     - 0.0
+     - +6.0 at FF
+     - 0 (global route)
+     - 0 (router); 0 (``signoff`` drc, 77 windows)
+     - 11,716 (``signoff`` cell area)
+     - 86,071

@@ -19,9 +19,10 @@ gives SIGNOFF OPEN: 27 checks pass and only rtl is open. Setup (+6.5 ps at SS), 
 FF, both modes), slew and capacitance, port skew (31.8 ps against 50), clock slew, drc and routing
 pass, and the own clock script now passes insertion and skew at every corner (75.5 ps of skew at
 SS). Open: the rtl check's fault on 100 `u_setup` registers, for which an own proof,
-`scripts/register_cones.py`, stands in; the placed cell count; and an end-to-end `make signoff`
-from an empty `build/`, which in run rebuild-1 rebuilt every stage's database and netlist equal,
-byte for byte, to route-8's, whose sign-off part is recorded in `runs/rebuild-1.rst`.
+`scripts/register_cones.py`, stands in; and the placed cell count. Run rebuild-1 ran `make signoff
+FLOW_VARIANT=depth NUM_CORES=12` once from an empty `build/` in a fresh clone of commit 7418f68:
+in 5 h 7 min it rebuilt every stage's database and netlist equal, byte for byte, to route-8's,
+and its sign-off gave the same verdict and figures (`runs/rebuild-1.rst`).
 
 Figures are from the RTL of commit 1fb83ff. Flow commits are given with each run in `runs/`.
 
@@ -63,9 +64,8 @@ routing, power, ir, grid, crossings and the constraint checks.
 Open, each in `signoff/pending`: the rtl check's fault (a `tool:` row, tried again on route-7's
 database alone with `--only rtl`, in route-8's complete run and once more on route-8's database
 alone with `--only rtl`, with the same 100 registers each time;
-`scripts/register_cones.py` stands in), the placed cell count and the locked planned size. Not
-in `signoff/pending`, since no check of the command judges it: `make signoff` from an empty
-`build/` through the eight ECO stages has not run in one go. The drc deck reads 77 of the die's
+`scripts/register_cones.py` stands in), the placed cell count and the locked planned size.
+`make signoff` from an empty `build/` through the eight ECO stages ran in one go in run rebuild-1. The drc deck reads 77 of the die's
 384 windows a run; route-8's GDS passed both runs of `make signoff` at the default seed and four
 more draws (`--seed` 2 to 5), and since the command does not say which
 windows a draw takes, the windows that none of them read are not known.
@@ -109,12 +109,13 @@ script had its comments edited while it ran, and stopped on its last line after 
 output (`runs/route-8.rst`).
 
 `make signoff` has run in this form from `depth_vt` on; the stamps of the first and closing
-rounds were set by hand to their keys in route-5. In route-7 and route-8 the `signoff` run and every
+rounds were set by hand to their keys in route-5, and that of the skew rounds' buffer step in
+route-8; run rebuild-1 made the same databases under the same keys without them. In route-7 and route-8 the `signoff` run and every
 own script ran inside `make signoff`. Run every target of one variant with the same `NUM_CORES`: a
 target at another `NUM_CORES` computes other stage keys, removes the floorplan and placement
 stamps of the base variant and starts the flow again (route-6). From an empty `build/`, the flow
-to route-3 took 72 minutes (`make final`); the whole chain from an empty `build/` through the
-ECO rounds has not run in one go. The hand-off views (`make views FLOW_VARIANT=depth
+to route-3 took 72 minutes (`make final`); the whole chain to the database that `make signoff`
+judges took 5 h 7 min at twelve threads (run rebuild-1), and the sign-off 20 minutes more. The hand-off views (`make views FLOW_VARIANT=depth
 NUM_CORES=12`, one corner a session, from constraints without driving cells) were written from
 route-8's database, `depth_skew`, into `build/views`; the FF model's clock-to-output at
 `pr_valid[0]` starts at 377 ps against 637 ps in the SS model, so the fast view does not carry
