@@ -65,7 +65,7 @@ Stage times
      - 9
 
 Five hours and seven minutes from the empty folder to the database that the sign-off judges,
-at twelve threads. The detailed routes took 31 to 33 GB at their peaks. The buffer step's
+at twelve threads. The detailed routes' logs show 30 to 33 GB at their peaks (32.7 GB for the first). The buffer step's
 detailed route gave the same violation counts at each iteration as in route-8 (22,016, 3,751,
 2,947, ... 0); the step ran to its end this time, and its stamp's key is the one set by hand in
 route-8.
@@ -77,7 +77,8 @@ The comparison (``sha1sum`` of every ``.odb`` and ``.v`` in each variant's resul
 ``diff`` of the rest of the final stage's files) gave:
 
 - every database (``1_synth.odb`` to ``5_route.odb`` of the base variant, and ``5_route.odb``,
-  ``6_1_fill.odb`` and ``6_final.odb`` of each ECO variant) and every final netlist
+  ``6_1_fill.odb`` and ``6_final.odb`` of each ECO variant that writes them; the closing round
+and the buffer step write ``5_route.odb`` only) and every final netlist
   (``6_final.v``): 44 files, all equal;
 - ``1_2_yosys.v``, which each variant folder holds a copy of, differs only in the source paths
   that synthesis writes into its attributes (the clone's folder): with the folder name replaced,
