@@ -83,3 +83,7 @@ max = 28
 [[goal]]
 figure = "bench_list_faces_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 36000
