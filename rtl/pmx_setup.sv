@@ -96,6 +96,9 @@ module pmx_setup (
   logic snap_enable;
   logic [7:0] snap_step;
   logic [7:0] snap_half;
+  // half the snap step is a wire from the step; a second register bank would hold the
+  // same bits one place lower and synthesis would merge the two
+  assign snap_half = snap_step >> 1;
   logic [7:0] snap_low_mask;
   logic [7:0] snap_carry_mask;
   logic [9:0] raster;
@@ -105,7 +108,6 @@ module pmx_setup (
   always_ff @(posedge clk) begin
     snap_enable <= (config_snap_bits != 3'd0);
     snap_step <= 8'd1 << config_snap_bits;
-    snap_half <= 8'd1 << config_snap_bits >> 1;
     snap_low_mask <= (8'd1 << config_snap_bits) - 8'd1;
     snap_carry_mask <= (8'd1 << config_snap_bits >> 1) - 8'd1;
     raster <= config_raster;
