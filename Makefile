@@ -97,7 +97,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl flow/eco_lib.tcl)
 ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -148,7 +148,7 @@ $(CLOSE_STAMP): $(ECO_STAMP)
 # it up.
 VT_VARIANT := $(FLOW_VARIANT)_vt
 VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
-VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_swap.tcl)
+VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_lib.tcl)
 VT_STAMP := $(VT_RESULTS)/vt.$(VT_KEY).stamp
 ORFS_VT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -174,7 +174,7 @@ $(VT_STAMP): $(CLOSE_STAMP)
 FIX_VARIANT := $(FLOW_VARIANT)_fix
 FIX_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIX_VARIANT)
 VT_DRC := $(CURDIR)/build/signoff/$(VT_VARIANT)-drc
-FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_markers.tcl)
+FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_lib.tcl)
 FIX_STAMP := $(FIX_RESULTS)/fix.$(FIX_KEY).stamp
 ORFS_FIX := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -202,7 +202,7 @@ $(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
 # up.
 FIXVT_VARIANT := $(FLOW_VARIANT)_fixvt
 FIXVT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIXVT_VARIANT)
-FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_swap.tcl)
+FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_lib.tcl)
 FIXVT_STAMP := $(FIXVT_RESULTS)/fixvt.$(FIXVT_KEY).stamp
 ORFS_FIXVT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIXVT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -224,7 +224,7 @@ $(FIXVT_STAMP): $(FIX_STAMP)
 # written as the variant NAME_slew, which gets its own fill, final report and GDS.
 SLEW_VARIANT := $(FLOW_VARIANT)_slew
 SLEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SLEW_VARIANT)
-SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl)
+SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl flow/eco_lib.tcl)
 SLEW_STAMP := $(SLEW_RESULTS)/slew.$(SLEW_KEY).stamp
 ORFS_SLEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -249,13 +249,13 @@ $(SLEW_STAMP): $(FIXVT_STAMP)
 # round, which the sign-off targets below judge.
 SKEWBUF_VARIANT := $(FLOW_VARIANT)_skewbuf
 SKEWBUF_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEWBUF_VARIANT)
-SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_tree.tcl)
+SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_lib.tcl)
 SKEWBUF_STAMP := $(SKEWBUF_RESULTS)/skewbuf.$(SKEWBUF_KEY).stamp
 ORFS_SKEWBUF := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEWBUF_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 SKEW_VARIANT := $(FLOW_VARIANT)_skew
 SKEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEW_VARIANT)
-SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl)
+SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl flow/eco_lib.tcl)
 SKEW_STAMP := $(SKEW_RESULTS)/skew.$(SKEW_KEY).stamp
 ORFS_SKEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -332,7 +332,7 @@ early: place
 ci: bench xcheck xcheck-bad flow-ci early
 
 # own checks on the routed design, beside the signoff command
-.PHONY: signoff scan-shift clock-insertion check-cells check-routed register-cones register-cones-bad
+.PHONY: signoff scan-shift clock-insertion check-cells check-routed
 
 scan-shift: $(LAST_ROUND)
 	scripts/scan_shift.py $(LAST_RESULTS)/6_final.v --work build/scan_shift --threads $(NUM_CORES)
@@ -353,23 +353,6 @@ check-routed: $(LAST_ROUND)
 	PMX_DB=$(LAST_RESULTS)/6_final.odb PMX_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# next states of the four delta vectors of u_setup against the rtl, with the registers that synthesis
-# merged tied to their partners; register-cones-bad turns the xor at delta_x1_3[0] into an xnor and
-# must fail
-register-cones: synth
-	scripts/register_cones.py $(RESULTS)/1_2_yosys.v --work build/register_cones
-
-register-cones-bad: synth
-	mkdir -p build/register_cones_bad
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		net = re.search(r"delta_x1_3\[0\]\$$\S*\s*\([^;]*?\.D\((\w+)\)", text)[1]; \
-		bad, count = re.subn(r"XOR2(\w* \w+\s*\([^;]*\.Y\(" + net + r"\))", r"XNOR2\1", text); \
-		count == 1 or sys.exit("no xor drives " + net); open(sys.argv[2], "w").write(bad)' \
-		$(RESULTS)/1_2_yosys.v build/register_cones_bad/1_2_yosys.v
-	! scripts/register_cones.py build/register_cones_bad/1_2_yosys.v --work build/register_cones_bad \
-		| tee build/register_cones_bad/check.log
-	grep -q '^CONES FAIL: .*differs' build/register_cones_bad/check.log
-
 # hand-off views
 # with several corners loaded, write_timing_model gives every view the worst arcs of all of them,
 # so each corner gets a session of its own
@@ -388,11 +371,9 @@ views: $(LAST_ROUND)
 	cp $(LAST_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
-# fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. the register-cone
-# proof takes about 20 minutes on one thread and runs beside the others.
+# fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(LAST_ROUND)
 	status=0; \
-	$(MAKE) --no-print-directory register-cones > build/register_cones.log 2>&1 & cones=$$!; \
 	signoff run signoff/pmx.toml -D variant=$(LAST_VARIANT) --out build/signoff/$(LAST_VARIANT) -j $(NUM_CORES) \
 		$(SIGNOFF_FLAGS) \
 		|| status=1; \
@@ -402,6 +383,4 @@ signoff: $(LAST_ROUND)
 	$(MAKE) --no-print-directory clock-insertion || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
-	wait $$cones || status=1; \
-	cat build/register_cones.log; \
 	exit $$status

@@ -9,8 +9,12 @@ ASAP7 at 1.0 GHz, instantiated unchanged in each of the chip's twelve raster eng
 The ports, records, registers and the outcome of every conflict are given in the
 Claystone-PMX interface document, which this specification does not repeat.
 
-The RTL is frozen at commit 1fb83ff. A later RTL change names the report, review
-finding or failing test behind it.
+The RTL was frozen at commit 1fb83ff and is frozen now at commit 67bd553. The one
+change between them makes the setup unit's half snap step a wire from the snap step
+instead of a second register bank. The rtl check of sign-off reported the four delta
+vectors of setup stage 3, because synthesis merged the two banks. The function is
+unchanged. A later RTL change names the report, review finding or failing test behind
+it.
 
 Operation
 ---------

@@ -2,24 +2,19 @@
 #  - port registers of clk whose clock arrives late are taken off their leaf buffer,
 #  - the wires at the drc deck's markers from sign-off of the first round's GDS are routed again,
 #  - setup and hold are repaired against the routed wires' parasitics with a margin,
-# then the nets that changed are routed again incrementally. It runs through the flow's run target in
+# then every signal wire is routed again from a new global route. It runs through the flow's run target in
 # the environment of the first round's variant and writes 5_route.odb and 5_route.sdc of the closing
 # variant into PMX_ECO_RESULTS, where the flow's finish and GDS steps take them up (make eco-close).
 # PMX_ECO_DRC names the sign-off folder of the drc run on the first round's GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
 set out $::env(PMX_ECO_RESULTS)
 file mkdir $out
+
+eco_load $out/eco_input.spef "the closing round"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_input.spef
-}
-eco_report "before the closing round"
 
 # margins for the difference between this extraction and the one after the route: the first
 # round's whole-block route moved setup by 9.7 ps and hold by 8.7 ps from its repair (run route-4)
@@ -30,47 +25,8 @@ set hold_margin 10
 set port_late_ps 40
 
 # drc markers
-# the failing rules are the items rule/NAME that the drc report lists as failed; each marker of those
-# rules in violations.txt names a box, and the signal nets with a shape of the rule's layer within
-# 50 nm of it are routed again
-proc drc_markers {folder} {
-  foreach file [list $folder/report.json $folder/drc/violations.txt] {
-    if {![file isfile $file]} {
-      error "missing $file: run the drc check of sign-off on the first round's GDS first"
-    }
-  }
-  set channel [open $folder/report.json]
-  set report [read $channel]
-  close $channel
-  # items read {"name": "rule/NAME", "status": "STATUS", ...}; a rule that does not pass is failing
-  if {![regexp {"name":\s*"deck",\s*"status":\s*"pass"} $report]} {
-    error "the drc report in $folder has no deck item that ran"
-  }
-  set rules {}
-  foreach {match rule status} [regexp -all -inline {"name":\s*"rule/([^"]+)",\s*"status":\s*"([a-z]+)"} $report] {
-    if {$status ne "pass"} {
-      lappend rules $rule
-    }
-  }
-  set markers {}
-  set channel [open $folder/drc/violations.txt]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] == 0} {
-      continue
-    }
-    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
-      close $channel
-      error "unparsed line in $folder/drc/violations.txt: $line"
-    }
-    if {[lindex $line 0] in $rules} {
-      lappend markers $line
-    }
-  }
-  close $channel
-  utl::info FLW 964 "drc: failing rules [join $rules {, }], [llength $markers] markers"
-  return $markers
-}
-
+# the failing rules' markers come from the library (drc_markers); the signal nets with a shape of
+# the rule's layer within 50 nm of a marker are routed again
 proc shape_layer {shape} {
   if {![$shape isVia]} {
     return [[$shape getTechLayer] getName]
@@ -242,32 +198,13 @@ utl::info FLW 969 "[dict size $moved] clock pins moved off their leaf buffers"
 # repair: setup first, then hold; slew is repaired to 60 ps below the Liberty limit
 set_max_transition 260 [current_design]
 # on the first round's database the global router takes some nets' routes from wires that reach
-# only some of their pins, and the resizer then stops (RSZ-0074). such a net and its driver are set
-# dont_touch, so that they keep their wires and extracted parasitics, and the repair runs again.
-set held_nets {}
-proc eco_repair {label command} {
-  global block held_nets
-  for {set attempt 0} {$attempt < 20} {incr attempt} {
-    if {![catch {tee -variable ::eco_repair_log $command} error]} {
-      return
-    }
-    if {![regexp {RSZ-0074\] .* for pin '(\S+)' and net '(\S+)'} $::eco_repair_log line pin_name net_name]} {
-      error $error
-    }
-    if {$net_name in $held_nets} {
-      error $error
-    }
-    set_dont_touch [get_nets $net_name]
-    set_dont_touch [get_cells -of_objects [get_pins $pin_name]]
-    lappend held_nets $net_name
-    utl::warn FLW 970 "$label: no global route to every pin of $net_name; the net and its driver are held"
-  }
-  error "$label: stopped after $attempt nets without a global route to every pin"
-}
+# only some of their pins, and the resizer then stops (RSZ-0074); eco_repair holds such a net and
+# its driver for the repair, and eco_release_held lifts the hold before the route
 eco_repair setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
 eco_repair hold [list repair_timing -hold -hold_margin $hold_margin -verbose]
 # no repair_design here: it visits every net and stops on each such route, and the first round left
 # no slew or load miss that sign-off counts; the few cells added here are hold buffers
+eco_release_held
 eco_legalize $block $cells_before
 if {[env_var_exists_and_non_empty PMX_ECO_DRY_RUN]} {
   eco_report "after the repair, on the old parasitics"
@@ -282,43 +219,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # (run route-5): the global router's routes of the first round's nets do not reach every pin
 # (RSZ-0074 above). so every signal wire is destroyed, and the guides come from a new global route,
 # with the flow's pin access and layer adjustments.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 971 "wires of all $destroyed nets destroyed"
-source [file join [file dirname [info script]] pre_global_route.tcl]
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_close.rpt -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_close.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-tee -variable route_log [list detailed_route {*}$route_args]
-set violations [eco_route_violations $route_log]
-if {$violations > 0} {
-  error "the whole-block route ended with $violations violations"
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement -verbose
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-
-# timing after the round, on the new wires
-# extraction comes after the database is written, since it rewrites the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_output.spef
-}
-eco_report "after the closing round"
+eco_route_block $block eco_close
+eco_write_routed $block $out "the closing round"

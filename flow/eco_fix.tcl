@@ -14,21 +14,14 @@
 # sign-off folder of the drc run on its GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
-source [file join [file dirname [info script]] eco_swap.tcl]
-source [file join [file dirname [info script]] eco_markers.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
+
+eco_load $input/eco_output.spef "the fixing round"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $input/eco_output.spef
-}
-eco_report "before the fixing round"
 
 # slew limits in ps, the unit of the constraints. the Liberty limit of the cells is 320 ps; a net is
 # repaired when a pin reads more than 280 ps, and the resizer works to 240 ps, since its estimate of
@@ -85,32 +78,14 @@ if {[llength $targets] > 0} {
 # the block is routed again as a whole below, which moved setup and hold by about 10 ps from the
 # repair in route-4 and route-5; setup and hold are repaired first with that margin, as in the
 # closing round. where the global router's route of a net does not reach every pin, the resizer
-# stops (RSZ-0074); such a net and its driver are held and the repair runs again.
+# stops (RSZ-0074); such a net and its driver are held for the repair (eco_repair), and the hold is
+# lifted before the route.
 set setup_margin 10
 set hold_margin 10
-set held_nets {}
-proc eco_repair {label command} {
-  global held_nets
-  for {set attempt 0} {$attempt < 20} {incr attempt} {
-    if {![catch {tee -variable ::eco_repair_log $command} error]} {
-      return
-    }
-    if {![regexp {RSZ-0074\] .* for pin '(\S+)' and net '(\S+)'} $::eco_repair_log line pin_name net_name]} {
-      error $error
-    }
-    if {$net_name in $held_nets} {
-      error $error
-    }
-    set_dont_touch [get_nets $net_name]
-    set_dont_touch [get_cells -of_objects [get_pins $pin_name]]
-    lappend held_nets $net_name
-    utl::warn FLW 996 "$label: no global route to every pin of $net_name; the net and its driver are held"
-  }
-  error "$label: stopped after $attempt nets without a global route to every pin"
-}
 set_max_transition $slew_limit [current_design]
 eco_repair setup [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose]
 eco_repair hold [list repair_timing -hold -hold_margin $hold_margin -verbose]
+eco_release_held
 
 eco_legalize $block $cells_legalize
 eco_report "after the repair, new nets estimated"
@@ -126,45 +101,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # u_lane0.g_entry[5].second[47]/SE, and computing every pin's access points first changed nothing
 # (run route-6). so every signal wire is destroyed, and the guides come from a new global route
 # with the flow's pin access and layer adjustments.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-utl::info FLW 997 "wires of all $destroyed nets destroyed"
-source [file join [file dirname [info script]] pre_global_route.tcl]
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_fix.rpt -verbose
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_fix.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-tee -variable route_log [list detailed_route {*}$route_args]
-set violations [eco_route_violations $route_log]
-if {$violations > 0} {
-  error "the whole-block route ended with $violations violations"
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement -verbose
-
+eco_route_block $block eco_fix
 set_max_transition $slew_limit [current_design]
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-
-# timing and slew after the round, on the new wires
-# extraction comes after the database is written, since it rewrites the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_output.spef
-}
-eco_report "after the fixing round"
+eco_write_routed $block $out "the fixing round"
 set pins [slew_violators $slew_limit]
 utl::info FLW 995 "[llength $pins] pins over the $slew_limit ps limit after the round"

@@ -13,22 +13,16 @@
 # Slowing the first cell of a branch moves every sink below it by the same amount: paths inside the
 # branch keep their slack, and paths that leave or enter it lose or gain that amount. The round
 # works on the late arrivals of the slow corner, with the constraints' 5% derates, and raises the
-# sinks under a floor, the latest arrival less the target spread (flow/eco_tree.tcl, skew_swaps).
+# sinks under a floor, the latest arrival less the target spread (flow/eco_lib.tcl, skew_swaps).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
-source [file join [file dirname [info script]] eco_tree.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
-set block [ord::get_db_block]
 
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $input/eco_output.spef
-}
-eco_report "before the swap step"
+eco_load $input/eco_output.spef "the swap step"
+set block [ord::get_db_block]
 
 # floors of the worst setup and hold slack over both corners, in ps; the lower of each and its
 # level before the step holds
@@ -80,6 +74,4 @@ if {[worst_setup] < $setup_limit || [worst_hold] < $hold_limit} {
   error "the swaps took setup or hold under the floors"
 }
 
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-file copy -force $input/eco_output.spef $out/eco_output.spef
+eco_write_swapped $block $out $input

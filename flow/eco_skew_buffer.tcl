@@ -1,6 +1,6 @@
 # Buffer step of the skew rounds, on the routed database of the slew round (flow/eco_slew.tcl): a
 # sink of clk whose late arrival at the slow corner lies more than 5 ps under the floor of the swap
-# step (the latest arrival less the target spread, flow/eco_tree.tcl) once that step has run, and
+# step (the latest arrival less the target spread, flow/eco_lib.tcl) once that step has run, and
 # which shares its net with other cells of the tree, gets a buffer of its own in front of its clock
 # pin.
 # The swap step slows only cells whose sinks are all early, so it cannot move such a sink. The swap
@@ -19,19 +19,13 @@
 # eco-skew-buffer).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
-source [file join [file dirname [info script]] eco_tree.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
-set block [ord::get_db_block]
 
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $input/eco_output.spef
-}
-eco_report "before the buffer step"
+eco_load $input/eco_output.spef "the buffer step"
+set block [ord::get_db_block]
 
 set buffer_master BUFx2_ASAP7_75t_L
 set sink_pins [clock_sinks $block]
@@ -76,8 +70,11 @@ if {abs($undone_earliest - $earliest) > 0.01 || abs($undone_latest - $latest) > 
 }
 utl::info FLW 986 [format "late arrivals %.1f to %.1f ps, floor %.1f; %d sinks to buffer" \
   $earliest $latest $floor [llength $targets]]
+# with no sink to buffer the database passes on unchanged, with its wires and extraction
 if {[llength $targets] == 0} {
-  error "no sink to buffer: the buffer step has nothing to do"
+  utl::info FLW 988 "no sink to buffer: the database passes on unchanged"
+  eco_write_swapped $block $out $input
+  exit 0
 }
 
 remove_fillers
@@ -86,7 +83,7 @@ global_route -start_incremental
 set micron [$block getDbUnitsPerMicron]
 set index 0
 foreach pin $targets {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set inst [db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   insert_buffer -buffer_cell $buffer_master -load_pins $pin -buffer_name skew_buffer_$index \
@@ -100,24 +97,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 eco_destroy_changed $block $nets_before $cells_before {}
 eco_detailed_route $block 3
 
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement -verbose
-
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-
-# timing after the step, on the new wires
-# extraction comes after the database is written, since it rewrites the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_output.spef
-}
-eco_report "after the buffer step"
+eco_write_routed $block $out "the buffer step"
 foreach pin $targets {
   utl::info FLW 987 [format "%s now at %.1f ps" [get_full_name $pin] [late $pin]]
 }

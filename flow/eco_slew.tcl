@@ -1,7 +1,7 @@
 # Slew round on the routed database of the second threshold-voltage round (flow/eco_vt.tcl on the
 # fixing round's database): the driver of every net with a pin over the slew limit less a margin,
 # at either corner, on the routed wires' parasitics, takes the SLVT twin of its master. The twins
-# have the same outline and pins (flow/eco_swap.tcl checks both), so no wire changes and the
+# have the same outline and pins (flow/eco_lib.tcl checks both), so no wire changes and the
 # extraction of the fixing round stays valid. A faster driver only shortens its paths, so the
 # round stops with an error where hold falls below zero and below its level before the round. It runs
 # through the flow's run target in the environment of the second threshold-voltage variant and
@@ -13,26 +13,17 @@
 # 21 and 23 fF of wire: the drive of the driver, not the wire alone, sets their slew.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
-source [file join [file dirname [info script]] eco_swap.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
-set block [ord::get_db_block]
 
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $input/eco_output.spef
-}
-eco_report "before the slew round"
+eco_load $input/eco_output.spef "the slew round"
+set block [ord::get_db_block]
 
 # slew limits in ps, the unit of the constraints: the cells' Liberty limit, and the level above
 # which a net's driver is swapped; the margin stands for the difference between this timer and
 # sign-off's (none so far on this extraction) and for a pin that the swap brings only just under
-proc worst_hold {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
 set slew_limit 320
 set select_slew 300
 set hold_before [worst_hold]
@@ -54,7 +45,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
       continue
     }
     set cell [get_cells -of_objects $drivers]
-    set inst [sta::sta_to_db_inst $cell]
+    set inst [db_inst $cell]
     set master [$inst getMaster]
     if {[dict exists $pass_cells [$inst getName]]} {
       continue
@@ -100,6 +91,4 @@ set pins [slew_violators $slew_limit]
 utl::info FLW 973 "[llength $pins] pins over the $slew_limit ps limit after the round: [join $pins {, }]"
 
 set_max_transition $slew_limit [current_design]
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-file copy -force $input/eco_output.spef $out/eco_output.spef
+eco_write_swapped $block $out $input

@@ -5,19 +5,13 @@
 # 5_route.odb and 5_route.sdc of the variant NAME_vt into PMX_ECO_RESULTS (make eco-vt).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_lib.tcl]
-source [file join [file dirname [info script]] eco_swap.tcl]
 set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
-set block [ord::get_db_block]
 
-eco_constraints
-foreach corner {slow fast} {
-  read_spef -corner $corner $input/eco_output.spef
-}
-eco_report "before the threshold-voltage round"
+eco_load $input/eco_output.spef "the threshold-voltage round"
+set block [ord::get_db_block]
 
 # setup margin in ps, the unit of the constraints, for the difference between this timer and
 # sign-off's
@@ -37,7 +31,9 @@ for {set round 0} {$round < 10} {incr round} {
       if {[get_property $pin is_port]} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      # the cell is taken from the timer's object, never looked up by name (db_inst)
+      set cell [get_cells -of_objects $pin]
+      set inst [db_inst $cell]
       if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
         continue
       }
@@ -56,7 +52,7 @@ for {set round 0} {$round < 10} {incr round} {
         continue
       }
       lappend swapped "[$inst getName] [[$inst getMaster] getName] $twin"
-      replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] $twin
+      replace_cell $cell $twin
       incr count
     }
   }
@@ -71,6 +67,4 @@ foreach line $swapped {
 utl::info FLW 981 "[llength $swapped] cells swapped to SLVT"
 eco_report "after the threshold-voltage round, on the same wires"
 
-write_db $out/5_route.odb
-write_sdc $out/5_route.sdc
-file copy -force $input/eco_output.spef $out/eco_output.spef
+eco_write_swapped $block $out $input
