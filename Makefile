@@ -370,6 +370,28 @@ views: $(LAST_ROUND)
 	cp $(LAST_RESULTS)/6_final.sdc $(VIEWS)/pmx.sdc
 	cp $(LAST_RESULTS)/6_final.gds $(VIEWS)/pmx.gds
 
+# hand-off views against the routed database: outline and pins of the abstract, every corner's model
+# against flat timing, the parasitics' nets against the netlist. views-check-bad raises one setup arc
+# of the SS model by 50 ps and must fail.
+.PHONY: views-check views-check-bad
+VIEWS_BAD := build/views_bad
+
+views-check: $(LAST_ROUND)
+	scripts/check_views.py --views $(VIEWS) --db $(LAST_RESULTS)/6_final.odb --threads $(NUM_CORES) \
+		--work build/views_check | tee build/views_check.log
+	grep -q '^VIEWS PASS' build/views_check.log
+
+views-check-bad: $(LAST_ROUND)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	ln -s $(CURDIR)/$(VIEWS)/* $(VIEWS_BAD)/
+	rm $(VIEWS_BAD)/pmx_SS.lib
+	awk '/timing_type : setup_rising;/ && !done { armed = 1 } \
+		armed && /values\("/ { split($$0, part, "\""); $$0 = part[1] "\"" sprintf("%.5f", part[2] + 50) "\"" part[3]; armed = 0; done = 1 } \
+		{ print }' $(VIEWS)/pmx_SS.lib > $(VIEWS_BAD)/pmx_SS.lib
+	! scripts/check_views.py --views $(VIEWS_BAD) --db $(LAST_RESULTS)/6_final.odb --threads $(NUM_CORES) \
+		--corners SS --work build/views_check_bad | tee build/views_check_bad.log
+	grep -q '^VIEWS FAIL: liberty SS setup' build/views_check_bad.log
+
 # the whole sign-off of the ECO variant: the command, then every own script; all run, and any failure
 # fails the target. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(LAST_ROUND)

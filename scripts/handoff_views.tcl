@@ -54,13 +54,44 @@ foreach file $inputs {
   }
 }
 
+# constraints of one mode
+# a child session per mode writes the mode's constraints as they resolve on this database, because
+# the port budgets of both modes name a reference pin and one session can't hold both modes
+if {[info exists ::env(PMX_MODE)]} {
+  set mode $::env(PMX_MODE)
+  set mode_constraints $project/flow/pmx_$mode.sdc
+  if {![file isfile $mode_constraints]} {
+    stop "missing $mode_constraints"
+  }
+  source $platform/liberty_suppressions.tcl
+  foreach file $libraries {
+    read_liberty $file
+  }
+  read_db $database
+  if {$parasitics ne ""} {
+    read_spef $parasitics
+  }
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $mode_constraints} message]} {
+    stop "constraints of $mode: $message"
+  }
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/pmx_$mode.sdc
+  exit 0
+}
+
 # old views of the corner go first, so that nothing stale passes the final check
 set liberty $out/pmx_$corner.lib
 set corner_spef $out/pmx_$corner.spef
 set abstract $out/pmx.lef
-set views [list $liberty $corner_spef]
+set insertion $out/pmx_${corner}_insertion.rpt
+set modes {func shift}
+set views [list $liberty $corner_spef $insertion]
 if {$corner eq "SS"} {
   lappend views $abstract
+  foreach mode $modes {
+    lappend views $out/pmx_$mode.sdc
+  }
 }
 file mkdir $out
 file delete -force {*}$views
@@ -121,6 +152,29 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name pmx_$corner -cell_name pmx $liberty
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $abstract
+}
+
+# insertion delay and mode constraints
+# both come from child sessions on the parasitics of this corner. the insertion report keeps its
+# figures whether or not they meet their limits, which the clock-insertion check judges.
+set child [list openroad -exit -no_init -no_splash -threads [thread_count]]
+set ::env(PMX_SPEF) $corner_spef
+catch {exec {*}$child $project/scripts/clock_insertion.tcl 2>@1} report
+set kept [lsearch -all -inline -regexp [split $report \n] {^(corner|  |insertion|skew|CLOCK)}]
+if {[llength [lsearch -all -regexp $kept {^(insertion|skew) }]] != 2} {
+  stop "no insertion delay at $corner: [lindex [split $report \n] end]"
+}
+set report_channel [open $insertion w]
+puts $report_channel [join $kept \n]
+close $report_channel
+if {$corner eq "SS"} {
+  foreach mode $modes {
+    set ::env(PMX_MODE) $mode
+    if {[catch {exec {*}$child [info script] 2>@1} message]} {
+      stop "constraints of $mode: [lindex [split $message \n] end]"
+    }
+  }
+  unset ::env(PMX_MODE)
 }
 foreach file $views {
   if {![file isfile $file] || [file size $file] == 0} {
