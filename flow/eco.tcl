@@ -80,7 +80,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # the router can stop on a pin of a changed net next to changed cells when none of the pin's
 # access points lies in the routing window that holds the pin (DRT-1231). destroying that net's
 # wires and routing again found a new such pin on each attempt (run route-3), so after the first
-# stop every signal wire is destroyed and the block is routed again on its guides.
+# stop the whole block is routed again from a new global route.
 eco_detailed_route $block 0
 
 source [file join [file dirname [info script]] eco_port_names.tcl]

@@ -129,8 +129,8 @@ proc eco_destroy_changed {block nets_before cells_before extra} {
 
 # the detailed route after an incremental global route. when the router stops on a pin without an
 # access point (DRT-1231), the wires of every net on the cells within 2 um of that pin's cell are
-# destroyed and the route runs again, up to the given number of times; after that every signal wire
-# is destroyed and the block is routed again on its guides.
+# destroyed and the route runs again, up to the given number of times; after that, or after an
+# incremental route that ends with violations, the whole block is routed again (eco_route_block).
 proc eco_detailed_route {block retries} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
   if {[env_var_exists_and_non_empty OR_SEED]} {
@@ -143,8 +143,7 @@ proc eco_detailed_route {block retries} {
       if {$violations == 0} {
         return
       }
-      # an incremental route that ends with violations does not converge; routing the whole block
-      # again on its guides did in every run so far
+      # an incremental route that ends with violations has not converged in any run so far
       set pin_name "no pin"
       break
     }
@@ -184,19 +183,11 @@ proc eco_detailed_route {block retries} {
     }
     utl::warn FLW 962 "no access point on $pin_name, wires of $destroyed nets within 2 um destroyed"
   }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::warn FLW 963 "incremental route stopped ($pin_name), wires of all $destroyed nets destroyed"
-  tee -variable ::eco_route_log [list detailed_route {*}$route_args]
-  set violations [eco_route_violations $::eco_route_log]
-  if {$violations > 0} {
-    error "the whole-block route ended with $violations violations"
-  }
+  # a whole-block route on the incremental global route's guides stalled at 245 violations in
+  # route-5 and at 116 in route-9, on M1 and M2 pin shapes; a new global route with the access points
+  # of every pin computed again converged in every closing and fixing round
+  utl::warn FLW 963 "incremental route stopped ($pin_name), the block is routed again from a new global route"
+  eco_route_block $block eco_fallback
 }
 
 # the router's violation count after its last iteration, from its log
