@@ -56,7 +56,7 @@ def read_database(path):
                 pins[name.split('[')[0]] = direction
             masters[fields[1]] = {'type': fields[2], 'block': fields[3] == '1', 'pins': pins}
         elif fields[0] == 'inst' and len(fields) == 4:
-            instances.append((fields[1].replace('\\', ''), fields[2], fields[3] == '1'))
+            instances.append((fields[1], fields[2], fields[3] == '1'))
         else:
             raise Failure(f'unparsed line in the listing of {path}: {line}')
     return masters, instances
@@ -197,10 +197,11 @@ def kind_of(name, master, placed_names):
     return 'other'
 
 
-def tally(instances, masters, units, placed_names, unknown):
+def tally(instances, masters, units, placed_names, unknown, assigned=None):
     counts = {}
     macros = 0
-    for name, master_name, placed in instances:
+    for database_name, master_name, placed in instances:
+        name = database_name.replace('\\', '')
         master = dict(masters[master_name], name=master_name)
         if master['block']:
             macros += 1
@@ -218,6 +219,8 @@ def tally(instances, masters, units, placed_names, unknown):
                 unknown.append(name)
         flops, cells = counts.get(row, (0, 0))
         counts[row] = (flops + bool(FLOP.match(master_name)), cells + 1)
+        if assigned is not None:
+            assigned.append((database_name, 'glue' if row == GLUE else row))
     return counts, macros
 
 
@@ -231,6 +234,7 @@ def main():
     parser.add_argument('placed', help='placed database (3_place.odb)')
     parser.add_argument('final', help='routed database (6_final.odb)')
     parser.add_argument('-o', '--output', help='table file, stdout when left out')
+    parser.add_argument('--units', help='file listing every counted cell of the routed database with its unit or kind')
     arguments = parser.parse_args()
 
     try:
@@ -241,10 +245,11 @@ def main():
 
         unknown = []
         synthesis = [(cell['name'], cell['master'], None) for cell in cells]
-        placed_names = {name for name, master, status in placed}
+        placed_names = {name.replace('\\', '') for name, master, status in placed}
+        assigned = []
         stages = [tally(synthesis, placed_masters, units, placed_names, unknown),
                   tally(placed, placed_masters, units, placed_names, unknown),
-                  tally(final, final_masters, units, placed_names, unknown)]
+                  tally(final, final_masters, units, placed_names, unknown, assigned)]
     except Failure as error:
         print(f'SIZE TABLE FAIL: {error}', file=sys.stderr)
         return 1
@@ -290,6 +295,15 @@ def main():
     for counts, macros in stages:
         lines.extend(['     - 0', f'     - {number(macros)}'])
     text = '\n'.join(lines) + '\n'
+
+    # unit or kind of every routed cell
+    if arguments.units:
+        spaced = [name for name, row in assigned if re.search(r'\s', name)]
+        if spaced:
+            print(f'SIZE TABLE FAIL: instance names with white space: {", ".join(spaced[:20])}', file=sys.stderr)
+            return 1
+        with open(arguments.units, 'w') as handle:
+            handle.writelines(f'{name} {row}\n' for name, row in assigned)
 
     if arguments.output:
         with open(arguments.output, 'w') as handle:
