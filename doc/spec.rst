@@ -321,7 +321,7 @@ Budgets
      - 500 faces and 1,500 line or point primitives per 1,000 cycles
      - Bench figures
    * - Size
-     - About 50,000 placed cells
+     - About 86,000 placed cells (first estimate about 50,000), at most 10% more
      - Project script
    * - SLVT share
      - At most 32% of cells
@@ -332,6 +332,35 @@ Budgets
    * - Static IR drop
      - 3% per rail, 1.5 mW per SRAM
      - ``signoff`` ir
+
+Size
+----
+
+The first estimate of about 50,000 placed cells was low. The planned size is corrected
+to the measured size of about 86,000 cells, and the size script fails a count more than
+10% above it. ``VRF_ENTRIES`` already stands at its smallest accepted value (12), so the
+size is neither padded nor cut. The estimate was low for these reasons:
+
+- The setup unit carries half the netlist (36,168 of 73,614 cells at synthesis). Its
+  products are split into pipelined Booth digit products for the area, the numerators,
+  the slopes, the reciprocal and the bias factor, and it holds the 128-entry reciprocal
+  seed table.
+- The register file's read multiplexers and write selects take about 6,200 cells
+  beside its 1,276 flops.
+- Hold repair adds 10,920 buffers, about one for each flop. Most of them sit on scan
+  links, where one flop's output reaches the next flop's scan input with almost no
+  delay (9,185 of route-8's 11,329 hold buffers drove a scan input).
+- The clock tree adds 1,065 cells (629 buffers and 436 clock gate clones), and
+  placement adds 4,245 repair buffers and 798 port buffers.
+
+The table below is route-9's. It is taken from the synthesized netlist, the placed
+database and the final database of the main flow, before the ECO stages on the routed
+database, which add a few hundred cells. Cells are counted as the size script counts
+them, without taps, fill, decap and tie cells. Cells that synthesis leaves without a
+unit name are counted in the unit whose registers they feed, and the four banks are not
+counted.
+
+.. include:: size_table.rst
 
 Face setup arithmetic
 ---------------------
