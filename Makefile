@@ -342,7 +342,7 @@ clock-insertion: $(LAST_ROUND)
 	status=0; for corner in SS TT FF; do \
 		PMX_CORNER=$$corner PMX_DB=$(LAST_RESULTS)/6_final.odb PMX_SPEF=$(LAST_RESULTS)/6_final.spef \
 			openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_insertion.tcl \
-			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|CLOCK)'; \
+			2>&1 | tee build/clock_insertion_$$corner.log | grep -E '^(corner|  |insertion|skew|clk_cfg|CLOCK)'; \
 		grep -q '^CLOCK PASS' build/clock_insertion_$$corner.log || status=1; \
 	done; exit $$status
 

@@ -1,5 +1,6 @@
 # Insertion delay and skew of clk at one corner, over every scan flop, every clock gate and the
-# four bank clock pins. Insertion is the latest late arrival with the constraints' 5% derates, the
+# four bank clock pins, and the same figures of clk_cfg over its flops, which have no limit of their
+# own. Insertion is the latest late arrival with the constraints' 5% derates, the
 # figure that the cluster balances against. Skew is the latest arrival less the earliest at the
 # corner without the derates: a tree's skew is the spread of its arrivals, and the derates, which
 # sign-off's timing checks apply to every path, would add about a tenth of the insertion delay to
@@ -80,6 +81,7 @@ set_propagated_clock [all_clocks]
 # sinks of clk
 set block [ord::get_db_block]
 set sinks {}
+set cfg_sinks {}
 set counts [dict create flop 0 gate 0 bank 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -103,6 +105,9 @@ foreach inst [$block getInsts] {
   if {[llength $clocks] == 0} {
     stop "[$inst getName]/$pin_name has no clock"
   }
+  if {[get_name [lindex $clocks 0]] eq "clk_cfg" && $kind eq "flop"} {
+    lappend cfg_sinks [list $kind [$inst getName] $pin]
+  }
   if {[get_name [lindex $clocks 0]] ne "clk"} {
     continue
   }
@@ -114,6 +119,32 @@ if {[dict get $counts bank] != $bank_count} {
 }
 if {[dict get $counts flop] == 0 || [dict get $counts gate] == 0} {
   stop "no flops or no clock gates found on clk"
+}
+if {[llength $cfg_sinks] == 0} {
+  stop "no flops found on clk_cfg"
+}
+
+# late and early arrival range over sinks, as latest, its sink, earliest, its sink
+proc arrival_range {sinks} {
+  set latest 0
+  set earliest 1e9
+  foreach sink $sinks {
+    lassign $sink kind name pin
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      stop "$name has no clock arrival"
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_sink $name
+    }
+    if {$early < $earliest} {
+      set earliest $early
+      set earliest_sink $name
+    }
+  }
+  return [list $latest $latest_sink $earliest $earliest_sink]
 }
 
 # arrivals
@@ -144,6 +175,8 @@ foreach sink $sinks {
   dict set kind_earliest $kind [expr {min([dict get $kind_earliest $kind], $early)}]
 }
 set derated_skew [expr {$latest - $earliest}]
+lassign [arrival_range $cfg_sinks] cfg_latest cfg_latest_sink cfg_earliest
+set cfg_derated_skew [expr {$cfg_latest - $cfg_earliest}]
 set derated_earliest $earliest
 set derated_earliest_sink $earliest_sink
 
@@ -168,6 +201,9 @@ foreach sink $sinks {
   }
 }
 set skew [expr {$skew_latest - $skew_earliest}]
+lassign [arrival_range $cfg_sinks] cfg_skew_latest cfg_skew_latest_sink cfg_skew_earliest \
+  cfg_skew_earliest_sink
+set cfg_skew [expr {$cfg_skew_latest - $cfg_skew_earliest}]
 
 puts "corner $corner, [llength $sinks] sinks of clk ([dict get $counts flop] flops,\
   [dict get $counts gate] clock gates, [dict get $counts bank] bank clock pins)"
@@ -180,6 +216,10 @@ puts [format "skew %.1f ps, from %.1f ps at %s to %.1f ps at %s, without derates
   $skew $skew_earliest $skew_earliest_sink $skew_latest $skew_latest_sink $skew_limit]
 puts [format "  with the derates %.1f ps, earliest early arrival %.1f ps at %s" $derated_skew \
   $derated_earliest $derated_earliest_sink]
+puts [format "clk_cfg %d flops, insertion %.1f ps at %s; skew %.1f ps, from %.1f ps at %s to\
+  %.1f ps at %s, without derates; with them %.1f ps" [llength $cfg_sinks] $cfg_latest \
+  $cfg_latest_sink $cfg_skew $cfg_skew_earliest $cfg_skew_earliest_sink $cfg_skew_latest \
+  $cfg_skew_latest_sink $cfg_derated_skew]
 
 set failed 0
 if {$latest > $insertion_limit} {

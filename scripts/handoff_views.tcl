@@ -160,7 +160,7 @@ if {$corner eq "SS"} {
 set child [list openroad -exit -no_init -no_splash -threads [thread_count]]
 set ::env(PMX_SPEF) $corner_spef
 catch {exec {*}$child $project/scripts/clock_insertion.tcl 2>@1} report
-set kept [lsearch -all -inline -regexp [split $report \n] {^(corner|  |insertion|skew|CLOCK)}]
+set kept [lsearch -all -inline -regexp [split $report \n] {^(corner|  |insertion|skew|clk_cfg|CLOCK)}]
 if {[llength [lsearch -all -regexp $kept {^(insertion|skew) }]] != 2} {
   stop "no insertion delay at $corner: [lindex [split $report \n] end]"
 }
