@@ -1,6 +1,7 @@
 # Fixing ECO round on the routed database of the threshold-voltage round (flow/eco_vt.tcl):
-#  - every net with a pin over the slew limit less a margin, at either corner, on the routed wires'
-#    parasitics, is repaired by the resizer (buffers and driver sizes), with every other net held;
+#  - every net with a pin over the slew limit less a margin, or over its capacitance limit, at
+#    either corner, on the routed wires' parasitics, is repaired by the resizer (buffers and driver
+#    sizes), with every other net held;
 #  - a cell under a marker of a failing V1 rule of sign-off's drc check on the threshold-voltage
 #    round's GDS moves by one site: each such marker so far lay between a via that the router put
 #    on the cell's pin and a via of the cell's own layout, and the router's access points on a pin
@@ -41,6 +42,22 @@ foreach pin [slew_violators $select_slew] {
 }
 utl::info FLW 993 "[llength $targets] nets with a pin over $select_slew ps: [join $targets {, }]"
 
+# capacitance
+# the routed wire of a net can be longer than the estimate that the flow's repair saw, so a net
+# over its driver's limit is repaired to 20% under it, which the whole-block route below keeps
+set cap_margin 20
+set cap_nets {}
+foreach pin [capacitance_violators] {
+  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  if {$net ni $cap_nets} {
+    lappend cap_nets $net
+  }
+  if {$net ni $targets} {
+    lappend targets $net
+  }
+}
+utl::info FLW 998 "[llength $cap_nets] nets over their capacitance limit: [join $cap_nets {, }]"
+
 # the V1 markers of the drc check and the cells under them
 set markers [drc_markers $::env(PMX_ECO_DRC)]
 set v1_markers {}
@@ -71,7 +88,7 @@ if {[llength $targets] > 0} {
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets $targets]
   set_max_transition $repair_slew [current_design]
-  repair_design -verbose
+  repair_design -cap_margin $cap_margin -verbose
   unset_dont_touch [get_nets *]
 }
 
@@ -106,3 +123,5 @@ set_max_transition $slew_limit [current_design]
 eco_write_routed $block $out "the fixing round"
 set pins [slew_violators $slew_limit]
 utl::info FLW 995 "[llength $pins] pins over the $slew_limit ps limit after the round"
+set pins [capacitance_violators]
+utl::info FLW 999 "[llength $pins] pins over their capacitance limit after the round"

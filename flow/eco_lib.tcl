@@ -510,23 +510,32 @@ proc slower_twins {master} {
 
 # pins over a limit at either corner, from the checker's report; a line of the report that is
 # neither a header nor a pin is an error
-proc slew_violators {limit} {
-  set_max_transition $limit [current_design]
-  tee -variable report {report_check_types -max_slew -violators}
+proc check_violators {check title} {
+  tee -variable report [list report_check_types -$check -violators]
   set pins {}
   foreach line [split $report \n] {
     set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [string match Pin* $line] || [string match ---* $line]} {
+    if {$line eq "" || $line eq $title || [string match Pin* $line] || [string match ---* $line]} {
       continue
     }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line match pin]} {
-      error "unparsed line in the slew report: $line"
+      error "unparsed line in the $title report: $line"
     }
     if {$pin ni $pins} {
       lappend pins $pin
     }
   }
   return $pins
+}
+
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  return [check_violators max_slew "max slew"]
+}
+
+# pins over their Liberty capacitance limit
+proc capacitance_violators {} {
+  return [check_violators max_capacitance "max capacitance"]
 }
 
 # the clock tree of the skew rounds: the sinks of clk, the tree above them, and their late arrivals

@@ -73,6 +73,12 @@ changed every ECO stage's key:
    * - The skew rounds' buffer step stopped when no sink needed a buffer
      - The database passes on unchanged
 
+Found in route-9 and mended: the first ECO round's fallback route on the incremental global
+route's guides stalled at 116 violations, so the fallback now routes the block from a new
+global route (commit e0f49c3); and the fixing round repaired nets over their capacitance
+limit only where they were also slew targets, and to the limit itself, so it now selects
+them on their own and repairs with a 20% capacitance margin.
+
 Still standing: the incremental detailed route's DRT-1231 stops on untouched scan-enable
 pins, and with them the two whole-block routes of the closing and fixing rounds.
 

@@ -287,3 +287,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 0 (``signoff`` drc, 77 windows)
      - 11,716 (``signoff`` cell area)
      - 86,071
+   * - route-9
+     - 67bd553 RTL, stages 55187d6 and e0f49c3, working build
+     - main flow and the first ECO, closing and threshold-voltage rounds; partial ``signoff``
+       (slack, clocks, electrical) on ``depth_vt``; stopped at the start of the fixing round
+     - +3.0 (ECO timer); ``signoff`` slack passes
+     - 0.0
+     - +2.8 (ECO timer); ``signoff`` slack passes
+     - 0 (global route)
+     - 0 (router); 0 (``signoff`` drc, 77 windows, first ECO and threshold-voltage GDS)
+     - not measured
+     - 87,323
