@@ -213,8 +213,9 @@ lane stage and the output registers.
 
 The RTL instantiates the RVT ``ICGx2``. Before the clock tree is built, the flow swaps
 each gate for the SLVT ``ICGx8DC``, which has the same pins, and clones it on the same
-enable so that each gate drives at most 24 flops directly, spread over at most 50 um in
-width plus height. The gates are then leaves of one tree with the free flops and the banks,
+enable so that each gate drives at most 18 flops directly, spread over at most 40 um in
+width plus height (24 flops over 50 um left one routed gate net at a clock-pin slew of
+67.6 ps at TT, over the limit of 60). The gates are then leaves of one tree with the free flops and the banks,
 and a gate's own delay is the only gap between its clock pin and its flops. After the tree,
 sinks that the builder left on its last level get a leaf buffer, so that every sink is the
 same number of buffers from the clock pin, and the cloned enable nets are repaired. Once

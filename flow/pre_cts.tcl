@@ -4,13 +4,16 @@ set_wire_rc -clock -layer M5
 
 # clock gates
 # every gate is a leaf of the tree and drives its flops without buffers, so its own delay is the
-# whole gap between its clock pin and its flops. the SLVT x8 gate takes 24 flops in about 25 ps at SS.
+# whole gap between its clock pin and its flops. the SLVT x8 gate takes 24 flops in about 25 ps at SS,
+# but after routing one such net of 24 flops within 50 um reached a clock-pin slew of 67.6 ps at TT
+# against the limit of 60 (run route-9), so a gate drives at most 18 flops within 40 um, about
+# three quarters of that load.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 if {$gate_master == "NULL"} {
   utl::error FLW 941 "ICGx8DC_ASAP7_75t_SL not found"
 }
-set gate_flops 24
+set gate_flops 18
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -24,7 +27,7 @@ utl::info FLW 942 "[llength $gates] clock gates swapped to ICGx8DC_ASAP7_75t_SL"
 # a group is cut in two across its longer side until each part holds at most gate_flops flops
 # and spans at most gate_span in width plus height. wider groups gave the gate's net a clock
 # slew over 60 ps at TT (run route-3).
-set ::gate_span [expr {50 * [$block getDbUnitsPerMicron]}]
+set ::gate_span [expr {40 * [$block getDbUnitsPerMicron]}]
 proc split_flops {pins groups} {
   set points [lmap pin $pins {list $pin {*}[lrange [$pin getAvgXY] 1 2]}]
   set xs [lmap point $points {lindex $point 1}]
