@@ -18,6 +18,15 @@ LOGS := $(WORK_HOME)/logs/asap7/pmx/$(FLOW_VARIANT)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
+# the flow: "chain" repairs up to the clock tree and leaves the rest to the eight ECO stages on the
+# routed database; "one" repairs at the clock tree and at global route with margins, balances the tree
+# in its own stage, and keeps two ECO stages that route nothing (timing and clock trim)
+PMX_FLOW ?= chain
+ifeq ($(filter $(PMX_FLOW),chain one),)
+$(error PMX_FLOW is '$(PMX_FLOW)', expected chain or one)
+endif
+export PMX_FLOW
+
 ORFS_COMMAND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
@@ -33,8 +42,9 @@ VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell flow/design_files.py design.json
 SYNTH_INPUTS := design.json flow/design_files.py flow/config.mk flow/pmx_func.sdc $(VERILOG_FILES)
 FLOORPLAN_INPUTS := flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/supplies.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl
-CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS := flow/pre_global_route.tcl
+CTS_INPUTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_lib.tcl
+ROUTE_INPUTS := flow/pre_global_route.tcl flow/post_global_route.tcl flow/eco_lib.tcl flow/clock_lib.tcl \
+	flow/eco_port_names.tcl
 
 key = $(shell (echo '$(1)'; cat $(2)) | sha1sum | cut -c1-16)
 # a sub-make gets the command line's settings in another order, so they are sorted
@@ -97,7 +107,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl flow/eco_lib.tcl)
+ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
 ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -122,7 +132,7 @@ $(ECO_STAMP): $(ROUTE_STAMP)
 CLOSE_VARIANT := $(FLOW_VARIANT)_close
 CLOSE_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(CLOSE_VARIANT)
 ECO_DRC := $(CURDIR)/build/signoff/$(ECO_VARIANT)-drc
-CLOSE_KEY := $(call key,$(ECO_KEY),flow/eco_close.tcl flow/eco_lib.tcl)
+CLOSE_KEY := $(call key,$(ECO_KEY),flow/eco_close.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 CLOSE_STAMP := $(CLOSE_RESULTS)/close.$(CLOSE_KEY).stamp
 ORFS_CLOSE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(CLOSE_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -148,7 +158,7 @@ $(CLOSE_STAMP): $(ECO_STAMP)
 # it up.
 VT_VARIANT := $(FLOW_VARIANT)_vt
 VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
-VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_lib.tcl)
+VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 VT_STAMP := $(VT_RESULTS)/vt.$(VT_KEY).stamp
 ORFS_VT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -174,7 +184,7 @@ $(VT_STAMP): $(CLOSE_STAMP)
 FIX_VARIANT := $(FLOW_VARIANT)_fix
 FIX_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIX_VARIANT)
 VT_DRC := $(CURDIR)/build/signoff/$(VT_VARIANT)-drc
-FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_lib.tcl)
+FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 FIX_STAMP := $(FIX_RESULTS)/fix.$(FIX_KEY).stamp
 ORFS_FIX := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -202,7 +212,7 @@ $(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
 # up.
 FIXVT_VARIANT := $(FLOW_VARIANT)_fixvt
 FIXVT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIXVT_VARIANT)
-FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_lib.tcl)
+FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 FIXVT_STAMP := $(FIXVT_RESULTS)/fixvt.$(FIXVT_KEY).stamp
 ORFS_FIXVT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIXVT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -224,7 +234,7 @@ $(FIXVT_STAMP): $(FIX_STAMP)
 # written as the variant NAME_slew, which gets its own fill, final report and GDS.
 SLEW_VARIANT := $(FLOW_VARIANT)_slew
 SLEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SLEW_VARIANT)
-SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl flow/eco_lib.tcl)
+SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 SLEW_STAMP := $(SLEW_RESULTS)/slew.$(SLEW_KEY).stamp
 ORFS_SLEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -249,13 +259,13 @@ $(SLEW_STAMP): $(FIXVT_STAMP)
 # round, which the sign-off targets below judge.
 SKEWBUF_VARIANT := $(FLOW_VARIANT)_skewbuf
 SKEWBUF_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEWBUF_VARIANT)
-SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_lib.tcl)
+SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 SKEWBUF_STAMP := $(SKEWBUF_RESULTS)/skewbuf.$(SKEWBUF_KEY).stamp
 ORFS_SKEWBUF := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEWBUF_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 SKEW_VARIANT := $(FLOW_VARIANT)_skew
 SKEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEW_VARIANT)
-SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl flow/eco_lib.tcl)
+SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 SKEW_STAMP := $(SKEW_RESULTS)/skew.$(SKEW_KEY).stamp
 ORFS_SKEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -281,10 +291,58 @@ $(SKEW_STAMP): $(SKEWBUF_STAMP)
 	$(ORFS_SKEW) do-finish do-gds
 	touch $@
 
+# the one flow's two ECO stages on the main flow's routed database; neither changes a wire. the timing
+# stage (flow/eco_timing.tcl) gives the cells of paths that miss setup by less than 3 ps and the
+# drivers of nets over 300 ps of slew their SLVT twins, and the cells of paths that miss hold by less
+# than 2 ps a slower twin, as the variant NAME_timing; the clock trim (flow/eco_skew.tcl) gives the
+# clock buffers and gates whose sinks are all early a slower twin, as the variant NAME_trim, which
+# gets its own fill, final report and GDS.
+TIMING_VARIANT := $(FLOW_VARIANT)_timing
+TIMING_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(TIMING_VARIANT)
+TIMING_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
+TIMING_STAMP := $(TIMING_RESULTS)/timing.$(TIMING_KEY).stamp
+ORFS_TIMING := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TIMING_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+TRIM_VARIANT := $(FLOW_VARIANT)_trim
+TRIM_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(TRIM_VARIANT)
+TRIM_KEY := $(call key,$(TIMING_KEY),flow/eco_skew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
+TRIM_STAMP := $(TRIM_RESULTS)/trim.$(TRIM_KEY).stamp
+ORFS_TRIM := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TRIM_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+.PHONY: eco-timing eco-trim
+eco-timing: $(TIMING_STAMP)
+eco-trim: $(TRIM_STAMP)
+
+$(TIMING_STAMP): $(ROUTE_STAMP)
+	rm -f $(TIMING_RESULTS)/timing.*.stamp
+	mkdir -p $(TIMING_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(TIMING_RESULTS)/
+	PMX_ECO_RESULTS=$(TIMING_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_timing_extract
+	PMX_ECO_RESULTS=$(TIMING_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+		RUN_LOG_NAME_STEM=5_5_timing
+	touch $@
+
+$(TRIM_STAMP): $(TIMING_STAMP)
+	rm -f $(TRIM_RESULTS)/trim.*.stamp
+	mkdir -p $(TRIM_RESULTS)
+	cp $(TIMING_RESULTS)/1_2_yosys.v $(TIMING_RESULTS)/1_synth.sdc $(TRIM_RESULTS)/
+	PMX_ECO_INPUT=$(TIMING_RESULTS) PMX_ECO_RESULTS=$(TRIM_RESULTS) $(ORFS_TIMING) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_6_trim
+	$(ORFS_TRIM) do-finish do-gds
+	touch $@
+
 # the last round, whose variant the sign-off targets, the own scripts and the views judge
+ifeq ($(PMX_FLOW),one)
+LAST_ROUND := eco-trim
+LAST_VARIANT := $(TRIM_VARIANT)
+LAST_RESULTS := $(TRIM_RESULTS)
+else
 LAST_ROUND := eco-skew
 LAST_VARIANT := $(SKEW_VARIANT)
 LAST_RESULTS := $(SKEW_RESULTS)
+endif
 
 # checks on the placed design
 flow-ci: place

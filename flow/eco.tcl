@@ -17,43 +17,8 @@ lassign [eco_snapshot $block] nets_before cells_before
 remove_fillers
 global_route -start_incremental
 
-# port buffers
-# chain stitching and hold repair after the port buffers leave some ports on nets that also reach
-# logic, so each such port gets a buffer of its own next to its pin
-set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set core [$block getCoreArea]
-set port_index 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0} {
-    continue
-  }
-  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $port_master port_buffer_eco_$port_index]
-  set port_net [odb::dbNet_create $block port_net_eco_$port_index]
-  incr port_index
-  $bterm disconnect
-  $bterm connect $port_net
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 953 "port [$bterm getName] buffered by [$buffer getName]"
-}
+# port buffers (eco_port_buffers)
+eco_port_buffers $block eco
 
 # slew is repaired to 60 ps below the Liberty limit, as margin for the difference between this
 # extraction and sign-off's

@@ -5,6 +5,7 @@
 # here and nowhere else.
 
 set ::eco_flow_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_flow_dir clock_lib.tcl]
 
 # the constraints as after the tree: port budgets on the mean clock arrival, scan_en left free so
 # that shift paths are repaired too
@@ -55,6 +56,48 @@ proc eco_snapshot {block} {
       [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
   return [list $nets $cells]
+}
+
+# port buffers
+# chain stitching and hold repair after the flow's port buffers leave some ports on nets that also
+# reach logic, so each such port gets a BUFx2 of its own next to its pin, named port_buffer_TAG_N on
+# the net port_net_TAG_N; the callers legalize and route it
+proc eco_port_buffers {block tag} {
+  set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set port_index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $masters] == 0 || [lsearch -glob $masters TIE*] >= 0} {
+      continue
+    }
+    if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_${tag}_$port_index]
+    set port_net [odb::dbNet_create $block port_net_${tag}_$port_index]
+    incr port_index
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 953 "port [$bterm getName] buffered by [$buffer getName]"
+  }
+  return $port_index
 }
 
 # only new and resized cells move in legalization. new cells keep a site clear on each side:
@@ -209,7 +252,7 @@ proc eco_route_block {block label} {
       incr destroyed
     }
   }
-  utl::info FLW 941 "wires of all $destroyed nets destroyed"
+  utl::info FLW 916 "wires of all $destroyed nets destroyed"
   source [file join $::eco_flow_dir pre_global_route.tcl]
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt -verbose
@@ -246,7 +289,7 @@ proc eco_repair {label command} {
     set_dont_touch $cells
     lappend ::eco_held_nets $net_name
     lappend ::eco_held_cells {*}[lmap cell $cells {get_full_name $cell}]
-    utl::warn FLW 942 "$label: no global route to every pin of $net_name; the net and its driver are held"
+    utl::warn FLW 917 "$label: no global route to every pin of $net_name; the net and its driver are held"
   }
   error "$label: stopped after $attempt nets without a global route to every pin"
 }
@@ -258,7 +301,7 @@ proc eco_release_held {} {
   foreach cell_name [lsort -unique $::eco_held_cells] {
     unset_dont_touch [get_cells $cell_name]
   }
-  utl::info FLW 943 "dont_touch lifted from [llength [lsort -unique $::eco_held_nets]] held nets\
+  utl::info FLW 918 "dont_touch lifted from [llength [lsort -unique $::eco_held_nets]] held nets\
     and [llength [lsort -unique $::eco_held_cells]] cells"
   set ::eco_held_nets {}
   set ::eco_held_cells {}
@@ -312,20 +355,6 @@ proc eco_write_swapped {block out input} {
   write_db $out/5_route.odb
   write_sdc $out/5_route.sdc
   file copy -force $input/eco_output.spef $out/eco_output.spef
-}
-
-# worst slack over both corners, in ps
-proc worst_setup {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
-}
-proc worst_hold {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-# the database instance of a cell of the timer; the timer's names lack the escapes of the database
-# names (u_setup.seed_8[9] against u_setup.seed_8\[9\]), so cells are never looked up by name
-proc db_inst {cell} {
-  return [sta::sta_to_db_inst $cell]
 }
 
 # markers of sign-off's drc check
@@ -445,69 +474,6 @@ proc move_one_site {block name} {
   return $in_way
 }
 
-# threshold-voltage twins and slew
-
-# the twins of a master at the threshold voltages given (SL, L, R), in that order: NAME_ASAP7_75t_X
-# where the library has it, which must have the same size and pin shapes (an error otherwise)
-proc vt_twins {master vts} {
-  set db [ord::get_db]
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name match stem own]} {
-    return {}
-  }
-  set twins {}
-  foreach vt $vts {
-    if {$vt eq $own} {
-      continue
-    }
-    set twin [$db findMaster ${stem}$vt]
-    if {$twin eq "NULL" || [llength [get_lib_cells -quiet ${stem}$vt]] == 0} {
-      continue
-    }
-    if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-      error "$name and ${stem}$vt differ in size"
-    }
-    foreach mterm [$master getMTerms] {
-      set other [$twin findMTerm [$mterm getName]]
-      set box [$mterm getBBox]
-      set other_box [expr {$other eq "NULL" ? "" : [$other getBBox]}]
-      if {$other eq "NULL" || [$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin] ||
-          [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
-        error "$name and ${stem}$vt differ at pin [$mterm getName]"
-      }
-    }
-    lappend twins ${stem}$vt
-  }
-  return $twins
-}
-
-# the SLVT twin of an RVT or LVT master, or "" when there is none or it may not be used
-proc slvt_twin {master} {
-  if {![regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
-    return ""
-  }
-  set twin [lindex [vt_twins $master SL] 0]
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {$twin ne "" && [string match $pattern $twin]} {
-      return ""
-    }
-  }
-  return $twin
-}
-
-# the slower twins of an SLVT or LVT master, slowest first: NAME_SL becomes NAME_R or NAME_L, and
-# NAME_L becomes NAME_R; the platform bars clock gates from the resizer (DONT_USE_CELLS), but a gate
-# that the tree already has may take its twin, so that list is not read here
-proc slower_twins {master} {
-  if {[regexp {_ASAP7_75t_SL$} [$master getName]]} {
-    return [vt_twins $master {R L}]
-  }
-  if {[regexp {_ASAP7_75t_L$} [$master getName]]} {
-    return [vt_twins $master {R}]
-  }
-  return {}
-}
-
 # pins over a limit at either corner, from the checker's report; a line of the report that is
 # neither a header nor a pin is an error
 proc check_violators {check title} {
@@ -538,197 +504,178 @@ proc capacitance_violators {} {
   return [check_violators max_capacitance "max capacitance"]
 }
 
-# the clock tree of the skew rounds: the sinks of clk, the tree above them, and their late arrivals
+# timing rounds on the routed wires: threshold-voltage twins keep every wire
 
-# target spread of the sinks' late arrivals at the slow corner, in ps, with the constraints' 5%
-# derates; these add about 5% of the arrival to each, and early and late slews a few ps more, so
-# that 70 ps here stands for about 72 ps of skew without them (scripts/clock_insertion.tcl)
-proc skew_target_spread {} {
-  return 70.0
-}
-
-# every scan flop, every clock gate and the four bank clock pins on clk, as in
-# scripts/clock_insertion.tcl
-proc clock_sinks {block} {
-  set sink_pins {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[regexp {^SDFH} [$master getName]] || [regexp {^ICG} [$master getName]]} {
-      set pin_name CLK
-    } elseif {[$master isBlock]} {
-      set pin_name clk
-    } else {
-      continue
+# the cells of every path that misses setup by less than margin ps take the SLVT twin of their
+# master, in rounds until one swaps nothing; the clock tree keeps its cells. Returns the swaps as
+# lines "cell old new".
+proc setup_vt_swaps {margin} {
+  set swapped {}
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+                 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
     }
-    set pin [get_pins -quiet "[$inst getName]/$pin_name"]
-    if {[llength $pin] == 0} {
-      error "[$inst getName] has no $pin_name pin in timing"
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
-      error "[$inst getName]/$pin_name has no clock"
-    }
-    if {[get_name [lindex $clocks 0]] ne "clk"} {
-      continue
-    }
-    lappend sink_pins $pin
-  }
-  utl::info FLW 980 "[llength $sink_pins] sinks of clk"
-  return $sink_pins
-}
-
-proc input_of {cell name} {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq $name} {
-      return $pin
-    }
-  }
-  error "[get_full_name $cell] has no pin $name"
-}
-
-# the buffer or clock gate that drives a pin's net, or ""
-proc tree_driver {pin} {
-  set net [get_nets -of_objects $pin]
-  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $drivers] != 1} {
-    return ""
-  }
-  set cell [get_cells -of_objects $drivers]
-  if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} {
-    return ""
-  }
-  return $cell
-}
-
-# the tree above the sinks, as a dict: cell_of (name to cell), below (name to the sinks under the
-# cell), chain_of (name to the cells from it up to the root) and order (names, top down)
-proc clock_tree {sink_pins} {
-  set below [dict create]
-  set cell_of [dict create]
-  set chain_of [dict create]
-  foreach pin $sink_pins {
-    set cell [tree_driver $pin]
-    set climb {}
-    while {$cell ne ""} {
-      set name [get_full_name $cell]
-      if {[dict exists $chain_of $name]} {
-        break
-      }
-      dict set cell_of $name $cell
-      lappend climb $name
-      set input_pin [expr {[regexp {^ICG} [get_property $cell ref_name]] ? "CLK" : "A"}]
-      set cell [tree_driver [input_of $cell $input_pin]]
-    }
-    # the cells climbed here lie under the first one already known, or under the clock port
-    set above [expr {$cell eq "" ? {} : [dict get $chain_of [get_full_name $cell]]}]
-    foreach name [lreverse $climb] {
-      set above [linsert $above 0 $name]
-      dict set chain_of $name $above
-    }
-    set leaf [tree_driver $pin]
-    if {$leaf ne ""} {
-      foreach name [dict get $chain_of [get_full_name $leaf]] {
-        dict lappend below $name $pin
-      }
-    }
-  }
-  set order {}
-  dict for {name chain} $chain_of {
-    lappend order [list [llength $chain] $name]
-  }
-  set order [lmap entry [lsort -integer -index 0 [lsort -index 1 $order]] {lindex $entry 1}]
-  utl::info FLW 981 "[dict size $below] buffers and gates above the sinks"
-  return [dict create below $below cell_of $cell_of chain_of $chain_of order $order]
-}
-
-proc late {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc range_of {pins} {
-  set low 1e9
-  set high -1e9
-  foreach pin $pins {
-    set value [late $pin]
-    set low [expr {min($low, $value)}]
-    set high [expr {max($high, $value)}]
-  }
-  return [list $low $high]
-}
-
-proc worst_slew {pins} {
-  set worst 0
-  foreach pin $pins {
-    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-  }
-  return $worst
-}
-
-# Slows, top down, each cell of the tree with a sink under the floor, by its slower twin: a whole
-# branch moves before its leaves do, in passes until one swaps nothing. A swap stays where the
-# latest sink under the cell stays under the latest arrival less 1 ps, its clock slew rises by at
-# most 10 ps and not above slew_cap, and the worst setup and hold slack over both corners stay at or
-# above their limits. Returns a dict: swaps (cell, old master, new master, text) and refused (cell
-# to the reason of its last refusal).
-proc skew_swaps {tree floor latest setup_limit hold_limit slew_cap} {
-  set below [dict get $tree below]
-  set cell_of [dict get $tree cell_of]
-  set latest_guard 1.0
-  set slew_step 10.0
-  set swaps {}
-  set refused [dict create]
-  for {set pass 0} {$pass < 4} {incr pass} {
     set count 0
-    foreach name [dict get $tree order] {
-      set pins [dict get $below $name]
-      lassign [range_of $pins] low high
-      if {$low >= $floor} {
-        continue
-      }
-      set cell [dict get $cell_of $name]
-      set inst [db_inst $cell]
-      if {[$inst isDoNotTouch]} {
-        continue
-      }
-      set master [$inst getMaster]
-      set original [$master getName]
-      set slew_before [worst_slew $pins]
-      # a small step first where the sinks lack only a few ps
-      set twins [slower_twins $master]
-      if {$floor - $low <= 6.0} {
-        set twins [lreverse $twins]
-      }
-      foreach twin $twins {
-        replace_cell $cell $twin
-        lassign [range_of $pins] new_low new_high
-        set reason ""
-        if {$new_high > $latest - $latest_guard} {
-          set reason [format "latest sink below it %.1f ps" $new_high]
-        } elseif {[worst_slew $pins] > min($slew_cap, $slew_before + $slew_step)} {
-          set reason [format "clock slew %.1f ps" [worst_slew $pins]]
-        } else {
-          set setup [worst_setup]
-          set hold [worst_hold]
-          if {$setup < $setup_limit} {
-            set reason [format "setup %.1f ps" $setup]
-          } elseif {$hold < $hold_limit} {
-            set reason [format "hold %.1f ps" $hold]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        # the cell is taken from the timer's object, never looked up by name (db_inst)
+        set cell [get_cells -of_objects $pin]
+        set inst [db_inst $cell]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        # the clock tree keeps its cells
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set on_clock 1
           }
         }
-        if {$reason eq ""} {
-          lappend swaps [list $name $original $twin [format "%s %s %s, %d sinks from %.1f-%.1f to\
-            %.1f-%.1f ps" $name $original $twin [llength $pins] $low $high $new_low $new_high]]
-          incr count
-          break
+        if {$on_clock} {
+          continue
         }
-        replace_cell $cell $original
-        dict set refused $name "$twin: $reason"
+        set twin [slvt_twin [$inst getMaster]]
+        if {$twin eq ""} {
+          continue
+        }
+        lappend swapped "[$inst getName] [[$inst getMaster] getName] $twin"
+        replace_cell $cell $twin
+        incr count
       }
     }
-    utl::info FLW 983 "pass $pass: $count cells swapped"
+    utl::info FLW 978 "round $round: [llength $paths] endpoints under the margin, $count cells swapped to SLVT"
     if {$count == 0} {
       break
     }
   }
-  return [dict create swaps $swaps refused $refused]
+  return $swapped
+}
+
+# the driver of every net with a pin over select_slew ps at either corner takes the SLVT twin of its
+# master, in passes until one swaps nothing; the pins that the last pass finds over the level are
+# listed with the reason why their driver stays: a net driven by a port or a macro, a held cell, a
+# cell without a twin, or a driver that is SLVT already. Returns the swaps as lines.
+proc slew_vt_swaps {select_slew} {
+  set swapped {}
+  set swapped_cells [dict create]
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set count 0
+    set left {}
+    set pass_cells [dict create]
+    foreach pin [slew_violators $select_slew] {
+      set net [get_nets -of_objects [get_pins $pin]]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $drivers] != 1} {
+        lappend left "$pin (net [get_full_name $net] has no single driving cell pin)"
+        continue
+      }
+      set cell [get_cells -of_objects $drivers]
+      set inst [db_inst $cell]
+      set master [$inst getMaster]
+      if {[dict exists $pass_cells [$inst getName]]} {
+        continue
+      }
+      dict set pass_cells [$inst getName] 1
+      if {[dict exists $swapped_cells [$inst getName]]} {
+        lappend left "$pin (driver [get_full_name $cell] took its SLVT twin in an earlier pass)"
+        continue
+      }
+      if {[$master isBlock] || [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        lappend left "$pin (driver [get_full_name $cell] is a macro, held, or drives a clock net)"
+        continue
+      }
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        lappend left "$pin (driver [get_full_name $cell] [$master getName] has no usable SLVT twin)"
+        continue
+      }
+      lappend swapped "[get_full_name $cell] [$master getName] $twin for $pin"
+      dict set swapped_cells [$inst getName] 1
+      replace_cell $cell $twin
+      incr count
+    }
+    utl::info FLW 970 "pass $pass: $count drivers swapped to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  foreach line [lsort -unique $left] {
+    utl::warn FLW 971 "over $select_slew ps and left: $line"
+  }
+  return $swapped
+}
+
+# the cells of every path that misses hold by less than margin ps take a slower twin of their
+# master (RVT, then LVT, for SLVT; RVT for LVT), one cell at a time from the endpoint back, where the
+# worst setup slack over both corners stays at or above setup_limit and the path gains; flops and
+# the clock tree keep their cells. Returns the swaps as lines "cell old new".
+proc hold_vt_swaps {margin setup_limit} {
+  set swapped {}
+  for {set round 0} {$round < 5} {incr round} {
+    # each path's endpoint and cells are read before any change: a swap, or a later search,
+    # leaves the timer's path objects stale
+    set work {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 \
+                    -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {$cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+      lappend work [list [get_property $path endpoint] $cells]
+    }
+    if {[llength $work] == 0} {
+      break
+    }
+    set count 0
+    foreach item $work {
+      lassign $item endpoint cells
+      foreach cell [lreverse $cells] {
+        set slack [get_property $endpoint slack_min]
+        if {$slack >= $margin} {
+          break
+        }
+        set inst [db_inst $cell]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set skip 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set skip 1
+          }
+        }
+        if {$skip || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set original [[$inst getMaster] getName]
+        foreach twin [slower_twins [$inst getMaster]] {
+          replace_cell $cell $twin
+          if {[get_property $endpoint slack_min] > $slack && [worst_setup] >= $setup_limit} {
+            lappend swapped "[$inst getName] $original $twin"
+            incr count
+            break
+          }
+          replace_cell $cell $original
+        }
+      }
+    }
+    utl::info FLW 974 "hold round $round: [llength $work] endpoints under $margin ps, $count cells swapped to a slower twin"
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
 }

@@ -1,9 +1,10 @@
-# Swap step of the skew rounds, on the routed database of the buffer step
-# (flow/eco_skew_buffer.tcl): clock buffers and clock gates whose every sink is early take a slower
+# Swap step of the skew rounds, on the routed database of the buffer step (flow/eco_skew_buffer.tcl)
+# in the chain, and the clock trim of the one flow, on the routed database of its timing stage
+# (flow/eco_timing.tcl): clock buffers and clock gates whose every sink is early take a slower
 # twin of their master (LVT or RVT for SLVT), which has the same outline and pins, so no wire
-# changes and the buffer step's extraction stays valid. It runs through the flow's run target in the
-# environment of the buffer step's variant and writes 5_route.odb and 5_route.sdc of the variant
-# NAME_skew into PMX_ECO_RESULTS (make eco-skew).
+# changes and the input's extraction stays valid. It runs through the flow's run target in the
+# environment of its input's variant and writes 5_route.odb and 5_route.sdc of the variant
+# NAME_skew (make eco-skew) or NAME_trim (make eco-trim) into PMX_ECO_RESULTS.
 #
 # The tree's sinks are those of scripts/clock_insertion.tcl: every scan flop, every clock gate and
 # the four bank clock pins on clk. Route-7's late arrivals at SS spread over 93.7 ps (212.2 to

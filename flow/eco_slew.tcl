@@ -31,54 +31,9 @@ set hold_before [worst_hold]
 # the drivers of the nets over the level, in passes until one swaps nothing; the pins that the last
 # pass finds over the level are listed with the reason why their driver stays: a net driven by a
 # port or a macro, a held cell, a cell without a twin, or a driver that is SLVT already
-set swapped {}
-set swapped_cells [dict create]
-for {set pass 0} {$pass < 5} {incr pass} {
-  set count 0
-  set left {}
-  set pass_cells [dict create]
-  foreach pin [slew_violators $select_slew] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] != 1} {
-      lappend left "$pin (net [get_full_name $net] has no single driving cell pin)"
-      continue
-    }
-    set cell [get_cells -of_objects $drivers]
-    set inst [db_inst $cell]
-    set master [$inst getMaster]
-    if {[dict exists $pass_cells [$inst getName]]} {
-      continue
-    }
-    dict set pass_cells [$inst getName] 1
-    if {[dict exists $swapped_cells [$inst getName]]} {
-      lappend left "$pin (driver [get_full_name $cell] took its SLVT twin in an earlier pass)"
-      continue
-    }
-    if {[$master isBlock] || [$inst isDoNotTouch] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      lappend left "$pin (driver [get_full_name $cell] is a macro, held, or drives a clock net)"
-      continue
-    }
-    set twin [slvt_twin $master]
-    if {$twin eq ""} {
-      lappend left "$pin (driver [get_full_name $cell] [$master getName] has no usable SLVT twin)"
-      continue
-    }
-    lappend swapped "[get_full_name $cell] [$master getName] $twin for $pin"
-    dict set swapped_cells [$inst getName] 1
-    replace_cell $cell $twin
-    incr count
-  }
-  utl::info FLW 970 "pass $pass: $count drivers swapped to SLVT"
-  if {$count == 0} {
-    break
-  }
-}
+set swapped [slew_vt_swaps $select_slew]
 foreach line $swapped {
   puts "swapped $line"
-}
-foreach line [lsort -unique $left] {
-  utl::warn FLW 971 "over $select_slew ps and left: $line"
 }
 utl::info FLW 972 "[llength $swapped] drivers swapped to SLVT"
 eco_report "after the slew round, on the same wires"

@@ -233,7 +233,7 @@ proc scan_by_branch {units} {
   foreach group [scan_serpentine $groups] {
     lappend ordered {*}[scan_serpentine [lindex $group 2]]
   }
-  utl::info FLW 943 "[dict size $branches] clock branches in the chain order"
+  utl::info FLW 923 "[dict size $branches] clock branches in the chain order"
   return $ordered
 }
 
@@ -305,4 +305,4 @@ for {set k 0} {$k < 8} {incr k} {
   utl::info FLW 940 [format "scan chain %d on %s: %d flops, %.1f um flop to flop" \
     $k $domain [llength $chain] $wire_um]
 }
-utl::info FLW 941 [format "%d scan flops in 8 chains, %.1f um flop to flop" $stitched $total_wire]
+utl::info FLW 922 [format "%d scan flops in 8 chains, %.1f um flop to flop" $stitched $total_wire]

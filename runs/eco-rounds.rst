@@ -89,3 +89,36 @@ The drc deck of ``signoff`` reads 77 of the die's 384 windows a run. Route-8's G
 both runs of ``make signoff`` at the default seed and four more draws (``--seed`` 2 to 5).
 The command does not say which windows a draw takes, so the windows that none of them read
 are not known.
+
+One flow (``PMX_FLOW=one``)
+---------------------------
+
+The folded flow moves each repair to where its violations arise, and keeps the chain buildable
+as ``PMX_FLOW=chain`` (the default) until it signs off at least as well:
+
+- clock-tree stage (``flow/post_cts.tcl``): design rules to 20% under the slew and capacitance
+  limits, late port registers off their leaf buffers, the leaf cells of the tree balanced by
+  slower twins on their placement estimates (``skew_swaps`` in ``flow/clock_lib.tcl``, the
+  trunk kept SLVT), an own buffer for an early sink that shares a net with the tree, then setup
+  with a 10 ps margin and hold with 20 ps;
+- global-route stage: the flow's repair on global-route parasitics (``SKIP_INCREMENTAL_REPAIR
+  = 0``) with 10 ps of setup and hold margin and 20% of slew and capacitance margin, then a
+  buffer of its own for each port whose net reaches logic (``flow/post_global_route.tcl``);
+- two ECO stages on the routed database, neither of which changes a wire: the timing stage
+  (``flow/eco_timing.tcl``: SLVT twins on paths under 3 ps of setup and on drivers over 300 ps
+  of slew, slower twins on paths under 2 ps of hold) and the clock trim (``flow/eco_skew.tcl``,
+  the swap step of the chain).
+
+Runs one-1 and one-2 judged the first two stages at global route; no detailed route of the
+folded flow has run yet. Checked on route-9's databases in scratch runs: the timing stage took
+the first ECO round's database from -24.3 to +5.1 ps of setup with 66 SLVT twins, and the trim
+then took its late arrivals' spread from 84.9 to 69.3 ps with 31 swaps. The chain's
+threshold-voltage and slew rounds, which now call the library's ``setup_vt_swaps`` and
+``slew_vt_swaps``, ran without error on route-9's closing and threshold-voltage databases (no
+cell to swap on either, as in route-9), and the closing round's dry run on route-9's first ECO
+database ended at +10.8 ps of setup and +10.1 ps of hold before its route.
+
+Known weakness: most hold-critical paths are scan links from a register's output straight to
+the next scan input, with no cell between, so the timing stage's slower twins cannot mend
+them (on route-9's first ECO database, a 6 ps hold target found 27 endpoints and swapped 4
+buffers). Hold is therefore met before the route, with the 10 ps margin at global route.
