@@ -93,6 +93,9 @@ if {![info exists ::env(PMX_FLOW)] || $::env(PMX_FLOW) ne "one"} {
   utl::info FLW 946 [format "before balancing: late arrivals %.1f to %.1f ps, floor %.1f, %d leaf cells,\
     setup %.1f" $earliest $latest $floor [dict size $leaves] [worst_setup]]
   set swaps [dict get [skew_swaps $tree $floor $latest $setup_limit -1e9 $slew_cap] swaps]
+  # the swaps leave the parasitics of the changed cells' nets pending, and the buffer insertion and
+  # repair below refuse that state (EST-0104, run one-3)
+  estimate_parasitics -placement
   set targets {}
   foreach pin $sink_pins {
     if {[late $pin] >= $floor - 5.0 || [tree_driver $pin] eq ""} {

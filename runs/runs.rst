@@ -298,3 +298,33 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 0 (``signoff`` drc, 77 windows, first ECO and threshold-voltage GDS)
      - not measured
      - 87,323
+   * - route-10
+     - f6e48fa, empty ``build/``
+     - ``make signoff`` of the chain, stopped in the closing round (RSZ-0074 on a held net)
+     - -22.1 after the first ECO (ECO timer)
+     - not measured
+     - +3.9 after the first ECO (ECO timer)
+     - 0 (global route)
+     - 0 (router); 0 (``signoff`` drc, 77 windows, first ECO GDS)
+     - not measured
+     - not measured
+   * - one-1
+     - scratch flow before 6b47411, route-10's placement
+     - clock tree and global route of the one flow, the whole tree balanced
+     - +10.1 (global-route repair, 10 ps margin)
+     - 0.0
+     - +10.0 (global-route repair, 10 ps margin)
+     - 0
+     - not run
+     - 18,284 (global route)
+     - 87,538
+   * - one-2
+     - 6b47411 flow, route-10's placement, scratch build
+     - clock tree and global route of the one flow, leaf cells of the tree balanced
+     - +10.1 (global-route repair, 10 ps margin)
+     - 0.0
+     - +10.0 (global-route repair, 10 ps margin)
+     - 0
+     - not run
+     - not measured
+     - 87,354 before the port buffers
