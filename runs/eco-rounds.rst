@@ -109,8 +109,10 @@ as ``PMX_FLOW=chain`` (the default) until it signs off at least as well:
   of slew, slower twins on paths under 2 ps of hold) and the clock trim (``flow/eco_skew.tcl``,
   the swap step of the chain).
 
-Runs one-1 and one-2 judged the first two stages at global route; no detailed route of the
-folded flow has run yet. Checked on route-9's databases in scratch runs: the timing stage took
+Runs one-1 and one-2 judged the first two stages at global route. Run one-3 ran the whole
+one flow from an empty ``build/`` with ``make signoff``: setup +25.9 ps and hold +5.6 ps at
+sign-off, one detailed route, and SIGNOFF FAIL only on four V1.S.2 markers at clock gates
+(``runs/one-3.rst``). The chain stays the default until the one flow signs off at least as well. Checked on route-9's databases in scratch runs: the timing stage took
 the first ECO round's database from -24.3 to +5.1 ps of setup with 66 SLVT twins, and the trim
 then took its late arrivals' spread from 84.9 to 69.3 ps with 31 swaps. The chain's
 threshold-voltage and slew rounds, which now call the library's ``setup_vt_swaps`` and

@@ -328,3 +328,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - not run
      - not measured
      - 87,354 before the port buffers
+   * - one-3
+     - 03631f5 (RTL 67bd553), empty ``build/``
+     - ``make signoff PMX_FLOW=one``: main flow, timing stage and clock trim; SIGNOFF FAIL on
+       4 V1.S.2 markers, 27 checks pass
+     - +25.9 (``signoff``)
+     - 0.0
+     - +5.6 at FF (``signoff``)
+     - 0 (global route)
+     - 0 (router); 4 V1.S.2 (``signoff`` drc, 77 windows)
+     - 11,945 (``signoff`` cell area)
+     - 87,653
