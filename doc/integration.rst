@@ -10,10 +10,12 @@ the abstract LEF, the Liberty models for SS (0.63 V, 100 C), TT (0.70 V, 25 C) a
 at the ports is given in the Claystone-PMX interface document, and the design and its
 budgets in the Claystone-PMX specification.
 
-Every figure below comes from run route-8, built from the RTL of commit 1fb83ff, or
-from the hand-off views written from route-8's final database. The source column of
-each table names the check, script or view that gave the figure. A few figures were
-read from route-8's final database outside the run itself, and their source says so.
+Every figure below comes from run one-3, built by ``make signoff PMX_FLOW=one`` from an
+empty build folder with the RTL of commit 67bd553 and the flow of commit 03631f5, or
+from the hand-off views written from one-3's final database. The source column of each
+table names the check, script or view that gave the figure. A few figures were read
+from one-3's final database outside the run itself, and their source says so. A figure
+whose source still names route-8, the previous run, has not been measured on one-3.
 
 Abstract
 --------
@@ -29,14 +31,14 @@ The origin of the block is the lower-left corner of the die, and the abstract's
      - Value
      - Source
    * - Die
-     - 238.025 x 150.266 um, 35,767.1 um\ :sup:`2`
-     - route-8, abstract and ``signoff`` placement
+     - 238.687 x 150.679 um, 35,965.1 um\ :sup:`2`
+     - one-3, abstract and ``signoff`` placement
    * - Core
-     - (2.052, 2.160) to (235.980, 148.230)
-     - route-8 database
+     - (2.052, 2.160) to (236.682, 148.500)
+     - one-3 database
    * - Signal routing
      - M1 to M7
-     - route-8, ``signoff`` routing
+     - one-3, ``signoff`` routing
 
 Pins
 ~~~~
@@ -58,105 +60,105 @@ abstract is the reference for each bit. No pin lies on the north edge.
    * - West
      - M4
      - ``vl_vertex[159:0]``
-     - 32.940 to 72.972
-     - route-8 abstract
-   * - West
-     - M4
-     - ``fl_face[31:0]``
-     - 73.260 to 83.340
-     - route-8 abstract
+     - 2.796 to 36.396
+     - one-3 abstract
    * - West
      - M4
      - ``vl_slot[9:0]``
-     - 74.988 to 79.500
-     - route-8 abstract
+     - 35.820 to 42.540
+     - one-3 abstract
    * - West
      - M4
      - ``vl_write[1:0]``
-     - 77.868 to 79.308
-     - route-8 abstract
+     - 36.012 to 36.492
+     - one-3 abstract
+   * - West
+     - M4
+     - ``fl_face[31:0]``
+     - 37.452 to 85.164
+     - one-3 abstract
    * - West
      - M4
      - ``vl_valid``, ``vl_ready``
-     - 80.556, 80.652
-     - route-8 abstract
+     - 38.988, 39.084
+     - one-3 abstract
    * - West
      - M4
      - ``fl_valid``, ``fl_ready``
-     - 82.668, 83.052
-     - route-8 abstract
-   * - East
-     - M4
-     - ``pr_valid[1:0]``
-     - 77.580 to 77.868
-     - route-8 abstract
+     - 41.100, 41.484
+     - one-3 abstract
    * - East
      - M4
      - ``pr_data[511:0]``
-     - 77.676 to 127.116
-     - route-8 abstract
+     - 45.612 to 99.660
+     - one-3 abstract
    * - East
      - M4
      - ``pr_credit[1:0]``
-     - 98.316 to 98.604
-     - route-8 abstract
+     - 86.700 to 96.108
+     - one-3 abstract
+   * - East
+     - M4
+     - ``pr_valid[1:0]``
+     - 96.780 to 96.876
+     - one-3 abstract
    * - South
      - M5
      - ``scan_in[7:0]``
      - 0.780 to 1.452
-     - route-8 abstract
+     - one-3 abstract
    * - South
      - M5
      - ``scan_en``
      - 2.796
-     - route-8 abstract
+     - one-3 abstract
    * - South
      - M5
      - ``scan_out[7:0]``
-     - 4.716 to 22.476
-     - route-8 abstract
-   * - South
-     - M5
-     - ``cfg_wdata[31:0]``
-     - 53.676 to 67.404
-     - route-8 abstract
+     - 10.284 to 22.092
+     - one-3 abstract
    * - South
      - M5
      - ``clk_cfg``
-     - 58.380
-     - route-8 abstract
+     - 83.436
+     - one-3 abstract
    * - South
      - M5
-     - ``cfg_addr[5:0]``
-     - 60.876 to 64.716
-     - route-8 abstract
+     - ``cfg_wdata[31:0]``
+     - 83.532 to 95.916
+     - one-3 abstract
    * - South
      - M5
      - ``rst_cfg_n``
-     - 62.796
-     - route-8 abstract
-   * - South
-     - M5
-     - ``cfg_write``, ``cfg_req``, ``cfg_ack``
-     - 63.660, 65.292, 67.788
-     - route-8 abstract
+     - 91.692
+     - one-3 abstract
    * - South
      - M5
      - ``cfg_rdata[31:0]``
-     - 74.124 to 97.452
-     - route-8 abstract
+     - 91.980 to 98.124
+     - one-3 abstract
    * - South
      - M5
      - ``rst_n``
-     - 96.492
-     - route-8 abstract
+     - 92.076
+     - one-3 abstract
+   * - South
+     - M5
+     - ``cfg_write``, ``cfg_req``, ``cfg_ack``
+     - 93.228, 94.284, 96.972
+     - one-3 abstract
+   * - South
+     - M5
+     - ``cfg_addr[5:0]``
+     - 96.780 to 97.644
+     - one-3 abstract
    * - South
      - M5
      - ``clk``
-     - 104.460
-     - route-8 abstract
+     - 105.180
+     - one-3 abstract
 
-The ``clk`` pin stands 3 um west of the bank group and 14.6 um west of the middle of the
+The ``clk`` pin stands 3 um west of the bank group and 14.2 um west of the middle of the
 south edge, where the block's port buffer and the root of its tree are placed.
 
 Obstructions
@@ -170,24 +172,25 @@ Obstructions
      - Obstruction
      - Source
    * - M1 to M7
-     - (0, 0) to (238.025, 149.819)
-     - route-8 abstract
+     - (0, 0) to (238.687, 148.617)
+     - one-3 abstract
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
-     - (0, 0) to (238.025, 149.819)
-     - route-8 abstract
+     - (0, 0) to (238.687, 148.617)
+     - one-3 abstract
    * - M8, M9
      - none
-     - route-8 abstract
+     - one-3 abstract
 
-The obstruction is the bounding box of the block's own shapes in route-8's database.
-The strip of 0.447 um along the north edge above it holds no shape of the block. Chip
+The obstruction is the bounding box of the block's own shapes in one-3's database.
+The strip of 2.062 um along the north edge above it holds no shape of the block. Chip
 routing over the block is on M8 and M9.
 
 Supply straps
 ~~~~~~~~~~~~~
 
 The block's supply pins are its vertical M7 straps, and the chip's M8 and M9 grid
-lands on them. Every strap runs from y = 2.151 to 148.239.
+lands on them. The VDD straps run from y = 2.151 to 148.509 and the VSS straps from
+y = 2.151 to 148.617.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +207,13 @@ lands on them. Every strap runs from y = 2.151 to 148.239.
      - 0.544
      - 4.420 + 10.8 k, k = 0 to 21
      - 10.8
-     - route-8 abstract
+     - one-3 abstract
    * - VSS
      - 22
      - 0.544
      - 3.780 + 10.8 k, k = 0 to 21
      - 10.8
-     - route-8 abstract
+     - one-3 abstract
 
 The static drop of the block was analysed with the chip's grid taken as ideal above
 M7. Its M8 straps are assumed to cross the block every 21.6 um for each supply, and
@@ -229,12 +232,12 @@ database.
      - Source
    * - VDD
      - 7.56 + 21.6 j, j = 0 to 6
-     - 0.69% (4.8 mV) at (113.4, 98.0)
-     - route-8, ``signoff`` ir
+     - 1.60% (11.2 mV) at (136.35, 99.63)
+     - one-3, ``signoff`` ir
    * - VSS
      - 18.36 + 21.6 j, j = 0 to 6
-     - 2.41% (16.9 mV) at (121.0, 99.4)
-     - route-8, ``signoff`` ir
+     - 0.67% (4.7 mV) at (144.02, 31.86)
+     - one-3, ``signoff`` ir
 
 The specification's limit is 3% a rail. A chip grid that is coarser than this,
 with M8 straps of a supply further apart than 21.6 um or not landing on every M7
@@ -244,8 +247,8 @@ the bank power, which is an estimate (see Power).
 Clocks
 ------
 
-``clk`` reaches the core flops, the clock gates and the four bank clock pins, 11,589
-sinks in all (11,072 flops, 513 gates, 4 banks). ``clk_cfg`` reaches 78 flops of the
+``clk`` reaches the core flops, the clock gates and the four bank clock pins, 11,780
+sinks in all (11,072 flops, 704 gates, 4 banks). ``clk_cfg`` reaches 78 flops of the
 configuration handshake and its reset synchronizer. Insertion delay is the latest
 arrival at a sink with the constraints' 5% late derate. Skew is the latest less the
 earliest arrival over the sinks at one corner without the derates, and with them it is
@@ -264,23 +267,23 @@ section Budgets).
      - Skew with derates
      - Source
    * - SS
-     - 305.2
-     - 215.2 to 290.7
-     - 75.5
-     - 100.8
-     - route-8, ``scripts/clock_insertion.tcl``
+     - 296.5
+     - 209.0 to 282.4
+     - 73.4
+     - 98.0
+     - one-3, ``scripts/clock_insertion.tcl``
    * - TT
-     - 243.0
-     - 166.1 to 231.4
-     - 65.3
-     - 85.2
-     - route-8, ``scripts/clock_insertion.tcl``
+     - 231.7
+     - 160.6 to 220.7
+     - 60.1
+     - 79.1
+     - one-3, ``scripts/clock_insertion.tcl``
    * - FF
-     - 210.5
-     - 137.0 to 200.4
-     - 63.4
-     - 80.3
-     - route-8, ``scripts/clock_insertion.tcl``
+     - 197.3
+     - 132.8 to 187.9
+     - 55.1
+     - 71.1
+     - one-3, ``scripts/clock_insertion.tcl``
 
 .. list-table:: ``clk_cfg``, ps
    :header-rows: 1
@@ -293,23 +296,23 @@ section Budgets).
      - Skew with derates
      - Source
    * - SS
-     - 65.2
-     - 54.6 to 62.1
-     - 7.4
-     - 13.2
-     - route-8 database, method of ``scripts/clock_insertion.tcl``
+     - 60.2
+     - 52.2 to 57.3
+     - 5.1
+     - 10.6
+     - one-3, ``scripts/clock_insertion.tcl``
    * - TT
-     - 50.6
-     - 41.9 to 48.2
-     - 6.3
-     - 10.8
-     - route-8 database, method of ``scripts/clock_insertion.tcl``
+     - 46.4
+     - 40.0 to 44.2
+     - 4.2
+     - 8.4
+     - one-3, ``scripts/clock_insertion.tcl``
    * - FF
-     - 42.7
-     - 34.9 to 40.7
-     - 5.8
-     - 9.6
-     - route-8 database, method of ``scripts/clock_insertion.tcl``
+     - 38.8
+     - 33.2 to 37.0
+     - 3.8
+     - 7.3
+     - one-3, ``scripts/clock_insertion.tcl``
 
 .. list-table:: Earliest and latest sinks
    :header-rows: 1
@@ -321,24 +324,28 @@ section Budgets).
      - Latest
    * - ``clk``
      - SS
-     - ``u_lane0.u_stage1_gate.u_icg_clone_9`` (clock gate)
-     - ``u_lane0.stage2_record[138]``
+     - ``u_dispatch.face_edges[0][0]``
+     - ``u_lane1.g_entry[3].second[20]``
    * - ``clk``
      - TT
-     - ``u_lane1.g_entry[2].u_operands_gate.u_icg_clone_3`` (clock gate)
-     - ``u_lane0.stage2_record[138]``
+     - ``u_rob.send_valid[1]``
+     - ``u_lane1.g_entry[3].second[20]``
    * - ``clk``
      - FF
-     - ``u_cfg.face_count[0]``
-     - ``u_lane0.stage2_record[138]``
+     - ``u_rob.send_valid[1]``
+     - ``u_lane1.g_entry[3].second[20]``
    * - ``clk_cfg``
-     - SS, TT, FF
-     - ``u_cfg.cfg_rdata[15]``
-     - ``u_cfg.wdata_cfg[24]``
+     - SS
+     - ``u_cfg.wdata_cfg[1]``
+     - ``u_cfg.cfg_rdata[7]``
+   * - ``clk_cfg``
+     - TT, FF
+     - ``u_cfg.cfg_rdata[4]``
+     - ``u_cfg.cfg_rdata[7]``
 
 The chip's tree is balanced against the insertion in these tables. The Liberty models
 also carry clock-tree arcs of their own, which read lower than the insertion (at SS,
-276.9 ps against 305.2 for ``clk``) and are listed here as the models hold them.
+269.1 ps against 296.5 for ``clk``) and are listed here as the models hold them.
 
 .. list-table:: Clock pins
    :header-rows: 1
@@ -349,16 +356,16 @@ also carry clock-tree arcs of their own, which read lower than the insertion (at
      - Pin capacitance (fF), SS, TT, FF
      - Source
    * - ``clk``
-     - 203.6 to 276.9, 158.7 to 223.7, 132.2 to 195.6
-     - 10.68, 10.78, 10.93
-     - route-8 Liberty models
+     - 195.8 to 269.1, 153.2 to 213.2, 128.1 to 183.2
+     - 10.49, 10.59, 10.74
+     - one-3 Liberty models
    * - ``clk_cfg``
-     - 47.6 to 54.7, 37.4 to 43.5, 31.9 to 37.5
-     - 3.59, 3.69, 3.84
-     - route-8 Liberty models
+     - 46.3 to 51.0, 36.1 to 40.1, 30.6 to 34.2
+     - 2.78, 2.87, 3.02
+     - one-3 Liberty models
 
 Both clock pins were timed with a ``BUFx8`` driver. The worst clock slew at a sink is
-49.7 ps at TT against 60 ps (route-8, ``signoff`` clocks).
+48.6 ps at TT against 60 ps (one-3, ``signoff`` clocks).
 
 Ports
 -----
@@ -434,17 +441,17 @@ are clocked at that mean arrival. The port registers stand close to it.
      - Port registers, furthest from the mean at SS
      - Source
    * - ``clk``
-     - 253.2
-     - 195.2
-     - 163.4
-     - 31.8 (limit 50), 952 registers
-     - route-8, ``signoff`` clocks
+     - 246.9
+     - 191.4
+     - 161.1
+     - 32.7 (limit 50), 953 registers
+     - one-3, ``signoff`` clocks
    * - ``clk_cfg``
-     - 58.0
-     - 44.7
-     - 37.4
-     - 2.3 (limit 250), 73 registers
-     - route-8, ``signoff`` clocks
+     - 54.5
+     - 41.8
+     - 34.8
+     - 1.3 (limit 250), 73 registers
+     - one-3, ``signoff`` clocks
 
 The Liberty models give the block's timing as arcs at its pins, measured from the clock
 edge at the block's clock pin, with the internal clock latency and the derates
@@ -453,7 +460,7 @@ that data may arrive after the clock edge at the pin, and a negative hold that i
 change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
 ``pr_*``) and is the later of the rising and falling arc.
 
-.. list-table:: Setup at the inputs, ps (route-8 Liberty models)
+.. list-table:: Setup at the inputs, ps (one-3 Liberty models)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -465,36 +472,36 @@ change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
      - Worst port at SS
    * - Vertex and face links
      - ``clk``
-     - 14.5
-     - -11.2
-     - -22.2
-     - ``vl_valid``
+     - 31.0
+     - -4.0
+     - -21.3
+     - ``fl_valid``
    * - Primitive link
      - ``clk``
-     - 54.4
-     - 29.1
-     - 16.9
+     - 7.9
+     - 4.7
+     - 2.0
      - ``pr_credit[0]``
    * - Configuration port
      - ``clk_cfg``
-     - 76.4
-     - 42.8
-     - 27.9
-     - ``cfg_wdata[28]``
+     - 80.8
+     - 46.2
+     - 30.6
+     - ``cfg_wdata[16]``
    * - Scan chains 0 to 6
      - ``clk``
-     - 56.6
-     - 3.7
-     - -26.3
-     - ``scan_in[5]``
+     - -83.5
+     - -68.3
+     - -56.5
+     - ``scan_in[0]``
    * - Scan chain 7
      - ``clk_cfg``
-     - 42.2
-     - 21.5
-     - 11.8
+     - 30.0
+     - 15.6
+     - 8.3
      - ``scan_in[7]``
 
-.. list-table:: Hold at the inputs, ps (route-8 Liberty models)
+.. list-table:: Hold at the inputs, ps (one-3 Liberty models)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -506,36 +513,36 @@ change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
      - Worst port at SS
    * - Vertex and face links
      - ``clk``
-     - 145.1
-     - 123.2
-     - 113.1
+     - 127.0
+     - 114.3
+     - 107.9
      - ``vl_valid``
    * - Primitive link
      - ``clk``
-     - 14.4
-     - 18.3
      - 27.5
+     - 25.6
+     - 29.5
      - ``pr_credit[1]``
    * - Configuration port
      - ``clk_cfg``
-     - -37.2
-     - -15.0
-     - -2.3
-     - ``cfg_wdata[22]``
+     - -26.5
+     - -12.2
+     - -1.3
+     - ``cfg_wdata[2]``
    * - Scan chains 0 to 6
      - ``clk``
-     - 147.9
-     - 126.2
-     - 113.1
+     - 193.3
+     - 145.1
+     - 123.3
      - ``scan_in[4]``
    * - Scan chain 7
      - ``clk_cfg``
-     - -9.6
-     - 2.2
-     - 8.7
+     - 6.5
+     - 8.8
+     - 11.2
      - ``scan_in[7]``
 
-.. list-table:: Clock-to-output, ps (route-8 Liberty models)
+.. list-table:: Clock-to-output, ps (one-3 Liberty models)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -547,39 +554,39 @@ change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
      - Worst port at SS
    * - Vertex and face links
      - ``clk``
-     - 529.0
-     - 394.0
-     - 316.5
+     - 584.2
+     - 432.9
+     - 346.8
      - ``fl_ready``
    * - Primitive link
      - ``clk``
-     - 666.7
-     - 500.4
-     - 402.6
+     - 671.4
+     - 497.1
+     - 397.1
      - ``pr_valid[0]``
    * - Configuration port
      - ``clk_cfg``
-     - 204.6
-     - 145.4
-     - 111.5
-     - ``cfg_rdata[25]``
+     - 288.0
+     - 193.6
+     - 139.1
+     - ``cfg_rdata[20]``
    * - Scan chains 0 to 6
      - ``clk``
-     - 594.7
-     - 449.9
-     - 367.9
-     - ``scan_out[4]``
+     - 516.7
+     - 403.9
+     - 336.8
+     - ``scan_out[0]``
    * - Scan chain 7
      - ``clk_cfg``
-     - 241.1
-     - 169.2
-     - 127.9
+     - 295.4
+     - 204.5
+     - 152.9
      - ``scan_out[7]``
 
 Each output of the models has one clock-to-output arc, the latest path, and no
 separate earliest one. A hold check of the neighbour's flops must therefore rest on the
 block's minimum output budget of 0 ps, which the sign-off checks (the worst output hold
-slack is 41.4 ps at FF on ``cfg_rdata[10]``, route-8, ``signoff`` slack), and not on the
+slack is 40.7 ps at FF on ``cfg_ack``, one-3, ``signoff`` slack), and not on the
 models. ``scan_en`` has no arc in the models, because the functional constraints hold
 it at 0. Each reset pin has a setup arc in the models, negative at every corner, which
 comes from the 1.0 ns bound, and no hold arc.
@@ -670,22 +677,22 @@ polarity at ``scan_out`` that the shift simulation read.
      - ``clk``
      - 1,582 each
      - not inverted
-     - route-8, ``scripts/scan_shift.py``
+     - one-3, ``scripts/scan_shift.py``
    * - 5, 6
      - ``clk``
      - 1,581 each
      - inverted
-     - route-8, ``scripts/scan_shift.py``
+     - one-3, ``scripts/scan_shift.py``
    * - 7
      - ``clk_cfg``
      - 78
      - not inverted
-     - route-8, ``scripts/scan_shift.py``
+     - one-3, ``scripts/scan_shift.py``
 
 The chains hold 11,150 flops. A full load of the longest chain takes 1,582 shift
 cycles, 15.8 us at the 10 ns period.
 
-``scan_en`` drives 11,663 ``SE`` pins, those of the scan flops and the clock gates,
+``scan_en`` drives 11,854 ``SE`` pins, those of the scan flops and the clock gates,
 through a buffer tree. Sign-off holds it at 0 in the functional mode and at 1 in the
 shift mode and does not time it. The flow times it with a maximum delay of 10 ns from
 the pin, because the test controller changes it at the shift period. It reaches its
@@ -701,14 +708,14 @@ between two edges of ``clk`` at 1.0 ns. It is held low in functional operation.
      - Value
      - Source
    * - Shift mode, worst setup slack at SS
-     - +749.9 ps
-     - route-8, ``signoff`` slack
+     - +732.7 ps
+     - one-3, ``signoff`` slack
    * - Shift mode, worst hold slack at FF
-     - +6.0 ps
-     - route-8, ``signoff`` slack
+     - +5.6 ps
+     - one-3, ``signoff`` slack
    * - Bits flushed through each chain
      - 1,646 in 3,228 cycles
-     - route-8 final netlist, ``scripts/scan_shift.py``
+     - one-3 final netlist, ``scripts/scan_shift.py``
    * - ``scan_en`` to its latest ``SE`` pin, SS, with the derates
      - 1,252.2 ps
      - route-8 database, ``BUFx4`` driver and zero input delay
@@ -729,35 +736,35 @@ power is left out.
      - Rests on the bank view
      - Source
    * - Block, workload, TT
-     - 41.1 mW
+     - 42.8 mW
      - yes
-     - route-8, ``signoff`` power
+     - one-3, ``signoff`` power
    * - Four banks
      - 17.3 mW
      - yes
-     - route-8, ``signoff`` power
+     - one-3, ``signoff`` power
    * - Clock network
-     - 9.3 mW
+     - 11.1 mW
      - no
-     - route-8, ``signoff`` power
+     - one-3, ``signoff`` power
    * - Sequential cells
      - 6.2 mW
      - no
-     - route-8, ``signoff`` power
+     - one-3, ``signoff`` power
    * - Combinational cells
-     - 8.2 mW
+     - 8.1 mW
      - no
-     - route-8, ``signoff`` power
+     - one-3, ``signoff`` power
    * - Workload energy
-     - 154.1 nJ in 3,750.6 ns
+     - 160.5 nJ in 3,750.6 ns
      - yes
-     - route-8, ``signoff`` power
-   * - Static drop, VSS
-     - 2.41%
+     - one-3, ``signoff`` power
+   * - Static drop, VDD
+     - 1.60%
      - yes
-     - route-8, ``signoff`` ir
+     - one-3, ``signoff`` ir
 
-The twelve instances draw about 0.49 W together on this workload at TT.
+The twelve instances draw about 0.51 W together on this workload at TT.
 
 The kit gives ``fakeram7_64x256`` a typical view only, which stands in at every corner
 with a 10% derate on its delays (the Claystone-PMX specification, section Memories).
@@ -766,7 +773,7 @@ Every figure that rests on it is an estimate:
 * The bank power, and with it the block's power, the workload energy and the static
   drop.
 * The timing of paths that start or end at a bank, and the banks' minimum period of
-  0.843 ns (route-8, ``signoff`` slack).
+  0.843 ns (one-3, ``signoff`` slack).
 * The bank clock pins among the sinks of ``clk``, whose load comes from the same view.
 
 The port arcs of the Liberty models do not pass through a bank, because each port is
@@ -789,18 +796,16 @@ vertex of a face is the first of such a pair, the second overwrites the oldest s
 the window, and the window is eleven vertices. A vertex kept for longer, such as the
 centre of a fan, takes its slot out of the rotation and shortens the window by one.
 At 12 entries the bench reached 500 faces per 1,000 cycles on an independent-triangle
-list, the full face rate (route-8, ``signoff`` bench, test ``rates``).
+list, the full face rate (one-3, ``signoff`` bench, test ``rates``).
 
 Open items
 ----------
 
-The block is not signed off. Run route-8's sign-off gave SIGNOFF OPEN, with only the
-rtl check open, a fault of the check on four registers of the setup unit that synthesis
-had merged. The RTL was changed at commit 67bd553 to remove the merged bank, and the rtl
-check passes on its netlist, but no complete sign-off of that RTL has been recorded, so
-every figure above is route-8's and will be replaced by those of the run that signs the
-block off. No item is listed as pending.
+The block is not signed off. Run one-3's sign-off gave SIGNOFF FAIL, with 27 checks
+passing and the drc check failing on four V1.S.2 markers at clock gates. The figures
+above are one-3's, except where the source names route-8, and will be replaced by
+those of the run that signs the block off. No item is listed as pending.
 
-The drc check reads 77 of the die's 384 windows a run. Route-8's GDS passed at the
-default seed and at four more seeds, and which windows none of them read is not
-known.
+The drc check reads 77 of the die's 384 windows a run (one-3, ``signoff`` drc).
+Route-8's GDS passed at the default seed and at four more seeds, and which windows
+none of them read is not known.

@@ -204,7 +204,10 @@ are of a database that is not signed off (drc), and release 1.0 is not made.
 Next
 ----
 
-Padding of one site on each side of every clock gate (commit of this record): run on this
-build's placed database through the clock-tree stage, no gate side lies closer than one site
-to a neighbor (656 of the 1,408 sides did in this run). It has not been through a detailed
-route or a sign-off.
+Padding of one site on each side of every clock gate (``flow/pre_cts.tcl`` and
+``flow/pre_global_route.tcl``, one flow only), run in a scratch build at twelve threads on this
+build's placed database through the clock-tree and global-route stages: no gate side lies
+closer than one site to a neighbor after either stage (656 of the 1,408 sides did after this
+run's clock-tree stage); the global route has no overflow, and its repair ends at +10.1 ps of
+setup and +10.1 ps of hold (10 ps margins), with 359 hold buffers. It has not been through a
+detailed route or a sign-off.

@@ -54,13 +54,14 @@ on one-3's database).
 
 Open:
 - drc: four V1.S.2 markers on one-3, each between a via on a clock gate's pin and one on an
-  abutting neighbor's. The flow now keeps a free site on each side of every clock gate
-  (commit after 03631f5); that has run through the clock-tree stage only, not through a
-  detailed route or a sign-off.
+  abutting neighbor's. The one flow now keeps a free site on each side of every clock gate;
+  that has run through global route (no overflow, setup and hold at their 10 ps margins), not
+  through a detailed route or a sign-off.
 - The chain (`PMX_FLOW=chain`, the default until the one flow signs off) stopped in run
   route-10 in its closing round: the resizer met a held net without a full global route
   again (RSZ-0074). It stays buildable but unfixed; its history is in `runs/eco-rounds.rst`.
-- The integration notes still give route-8's figures; one-3's are in `runs/one-3.rst`.
+- The integration notes give one-3's figures, of a database that is not signed off; three
+  figures there are still route-8's and say so.
 - Release 1.0 is not made. `signoff/pending` lists no item.
 
 ## Tools
