@@ -506,6 +506,20 @@ proc capacitance_violators {} {
 
 # timing rounds on the routed wires: threshold-voltage twins keep every wire
 
+# a cell of the timer that a swap round may give another master: a standard cell that exists in
+# the database, holds no dont_touch and has no pin on a clock net (the clock tree keeps its cells)
+proc swappable {inst} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the cells of every path that misses setup by less than margin ps take the SLVT twin of their
 # master, in rounds until one swaps nothing; the clock tree keeps its cells. Returns the swaps as
 # lines "cell old new".
@@ -527,17 +541,8 @@ proc setup_vt_swaps {margin} {
         # the cell is taken from the timer's object, never looked up by name (db_inst)
         set cell [get_cells -of_objects $pin]
         set inst [db_inst $cell]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-          continue
-        }
         # the clock tree keeps its cells
-        set on_clock 0
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set on_clock 1
-          }
-        }
-        if {$on_clock} {
+        if {![swappable $inst]} {
           continue
         }
         set twin [slvt_twin [$inst getMaster]]
@@ -648,16 +653,7 @@ proc hold_vt_swaps {margin setup_limit} {
           break
         }
         set inst [db_inst $cell]
-        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        set skip 0
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set skip 1
-          }
-        }
-        if {$skip || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        if {![swappable $inst] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
           continue
         }
         set original [[$inst getMaster] getName]
