@@ -221,7 +221,12 @@ sinks that the builder left on its last level get a leaf buffer, so that every s
 same number of buffers from the clock pin, and the cloned enable nets are repaired. Once
 routed, the tree is balanced by a skew round: the buffers and gates whose sinks are all early
 take a slower twin of the same outline (LVT or RVT for SLVT), and an early sink that shares
-its net with other cells of the tree gets a buffer of its own.
+its net with other cells of the tree gets a buffer of its own. In the one flow (``PMX_FLOW=one``) the
+same balancing runs in the clock-tree stage on placement estimates, on the leaf buffers and
+gates only, so that the trunk keeps its SLVT buffers and the insertion delay; after routing a
+clock trim gives the remaining early leaves their slower twins, and no wire changes. There
+each gate also keeps a free site on either side, since vias on a gate's pin and on an
+abutting neighbor's broke the deck's V1 corner spacing (run one-3).
 
 Insertion delay is the latest late arrival of ``clk`` at a sink (every flop, every clock
 gate, the four bank clock pins) with the constraints' 5% derates, at each corner. Skew is
