@@ -47,12 +47,13 @@ own script passes on it. The figures below are one-3's unless the source says ot
 Closed: the specification, interface document and integration notes (`doc/`), the
 reference model and its cases, the protocol models, the RTL with its bench, coverage and
 mutants in CI, the four-state reset check, the constraints of both modes, scan, the
-floorplan, placement, clock tree and routing scripts, the one flow (`PMX_FLOW=one`: repairs
-at the clock tree and at global route with margins, the tree balanced at its leaves, two ECO
-stages that change no wire), and the hand-off views with their read-back check (`VIEWS PASS`
-on one-3's database).
+floorplan, placement, clock tree and routing scripts, and the hand-off views with their
+read-back check (`VIEWS PASS` on one-3's database).
 
 Open:
+- The one flow (`PMX_FLOW=one`: repairs at the clock tree and at global route with margins,
+  the tree balanced at its leaves, two ECO stages that change no wire) passes every check of
+  one-3 but drc, and has not replaced the chain yet.
 - drc: four V1.S.2 markers on one-3, each between a via on a clock gate's pin and one on an
   abutting neighbor's. The one flow now keeps a free site on each side of every clock gate;
   that has run through global route (no overflow, setup and hold at their 10 ps margins), not
