@@ -339,3 +339,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 4 V1.S.2 (``signoff`` drc, 77 windows)
      - 11,945 (``signoff`` cell area)
      - 87,653
+   * - one-4
+     - 787b642 (RTL 67bd553), empty ``build/``
+     - ``make signoff PMX_FLOW=one`` with padded clock gates; SIGNOFF FAIL on 2 V1.S.2 markers
+       inside clock gates and 2 hold endpoints at FF, 26 checks pass
+     - +19.3 (``signoff``)
+     - 0.0
+     - -0.2 at FF on 2 endpoints (``signoff``)
+     - 0 (global route)
+     - 0 (router); 2 V1.S.2 (``signoff`` drc, 77 windows)
+     - 11,944 (``signoff`` cell area)
+     - 87,645

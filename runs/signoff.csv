@@ -7,16 +7,16 @@ pmx,bench_line_prims_per_kcycle,1500
 pmx,bench_list_faces_per_kcycle,500
 pmx,bench_point_faces_per_kcycle,500
 pmx,bench_point_prims_per_kcycle,1500
-pmx,cell_area_um2,11945.1
+pmx,cell_area_um2,11943.6
 pmx,core_area_um2,34335.8
 pmx,die_area_um2,35965.1
 pmx,excepted_endpoints,312
 pmx,exceptions,14
-pmx,hold_slack_ns,0.005611
+pmx,hold_slack_ns,-0.000213
 pmx,max_delays_ns,1
 pmx,period_ns,1
-pmx,power_mw,42.7897
-pmx,setup_slack_ns,0.025923
+pmx,power_mw,42.7718
+pmx,setup_slack_ns,0.019326
 pmx,synth_cells,73616
 pmx,timed_endpoints,49230
-pmx,wire_length_um,614326
+pmx,wire_length_um,614430

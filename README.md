@@ -18,6 +18,9 @@ tree black, other buffers indigo, banks light grey.
 (RTL 67bd553, flow of commit 03631f5), gave SIGNOFF FAIL: 27 checks pass, and drc fails on
 four V1.S.2 markers, each at a clock gate's pin next to a neighbor's (`runs/one-3.rst`). Every
 own script passes on it. The figures below are one-3's unless the source says otherwise.
+Run one-4, the same command with padded clock gates (commit 787b642), gave SIGNOFF FAIL on
+two V1.S.2 markers inside clock gates and on two hold endpoints at FF by 0.2 ps
+(`runs/one-4.rst`).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -54,10 +57,9 @@ Open:
 - The one flow (`PMX_FLOW=one`: repairs at the clock tree and at global route with margins,
   the tree balanced at its leaves, two ECO stages that change no wire) passes every check of
   one-3 but drc, and has not replaced the chain yet.
-- drc: four V1.S.2 markers on one-3, each between a via on a clock gate's pin and one on an
-  abutting neighbor's. The one flow now keeps a free site on each side of every clock gate;
-  that has run through global route (no overflow, setup and hold at their 10 ps margins), not
-  through a detailed route or a sign-off.
+- drc: the padding of one-4 removed the markers between a gate and its side neighbor; two
+  remain inside gates, where a router via on a `CLK` stub stands too close to the cell's own
+  V1. Hold at FF misses by 0.2 ps on two flop-to-flop paths. Both fixes are in the next run.
 - The chain (`PMX_FLOW=chain`, the default until the one flow signs off) stopped in run
   route-10 in its closing round: the resizer met a held net without a full global route
   again (RSZ-0074). It stays buildable but unfixed; its history is in `runs/eco-rounds.rst`.
