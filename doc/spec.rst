@@ -226,7 +226,9 @@ same balancing runs in the clock-tree stage on placement estimates, on the leaf 
 gates only, so that the trunk keeps its SLVT buffers and the insertion delay; after routing a
 clock trim gives the remaining early leaves their slower twins, and no wire changes. There
 each gate also keeps a free site on either side, since vias on a gate's pin and on an
-abutting neighbor's broke the deck's V1 corner spacing (run one-3).
+abutting neighbor's broke the deck's V1 corner spacing (run one-3), and a V1 blockage over
+the two end stubs of its ``CLK`` pin during the detailed route, since a router via on such a
+stub stands too close to the cell's own V1 (run one-4).
 
 Insertion delay is the latest late arrival of ``clk`` at a sink (every flop, every clock
 gate, the four bank clock pins) with the constraints' 5% derates, at each corner. Skew is
