@@ -350,3 +350,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); 2 V1.S.2 (``signoff`` drc, 77 windows)
      - 11,944 (``signoff`` cell area)
      - 87,645
+   * - one-5
+     - 4a7bae7 (RTL 67bd553), empty ``build/``
+     - ``make signoff PMX_FLOW=one`` with V1 blockages at the clock gates' ``CLK`` stubs and
+       launch-flop hold swaps; **SIGNOFF PASS**, 28 checks pass
+     - +19.3 (``signoff``)
+     - 0.0
+     - +4.3 at FF (``signoff``)
+     - 0 (global route)
+     - 0 (router); pass (``signoff`` drc, 77 windows)
+     - 11,944 (``signoff`` cell area)
+     - 87,645

@@ -12,11 +12,11 @@ pmx,core_area_um2,34335.8
 pmx,die_area_um2,35965.1
 pmx,excepted_endpoints,312
 pmx,exceptions,14
-pmx,hold_slack_ns,-0.000213
+pmx,hold_slack_ns,0.004277
 pmx,max_delays_ns,1
 pmx,period_ns,1
-pmx,power_mw,42.7718
-pmx,setup_slack_ns,0.019326
+pmx,power_mw,42.7697
+pmx,setup_slack_ns,0.019309
 pmx,synth_cells,73616
 pmx,timed_endpoints,49230
-pmx,wire_length_um,614430
+pmx,wire_length_um,614436
