@@ -18,15 +18,6 @@ LOGS := $(WORK_HOME)/logs/asap7/pmx/$(FLOW_VARIANT)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-# the flow: "chain" repairs up to the clock tree and leaves the rest to the eight ECO stages on the
-# routed database; "one" repairs at the clock tree and at global route with margins, balances the tree
-# in its own stage, and keeps two ECO stages that route nothing (timing and clock trim)
-PMX_FLOW ?= chain
-ifeq ($(filter $(PMX_FLOW),chain one),)
-$(error PMX_FLOW is '$(PMX_FLOW)', expected chain or one)
-endif
-export PMX_FLOW
-
 ORFS_COMMAND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
@@ -102,199 +93,10 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# ECO round on the routed database (flow/eco.tcl): repair against the routed wires' parasitics and an
-# incremental route, written as the routed database of the variant NAME_eco, which then gets its own
-# fill, final report and GDS. signoff judges it with -D variant=NAME_eco.
-ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(ECO_VARIANT)
-ECO_KEY := $(call key,$(ROUTE_KEY),flow/eco_extract.tcl flow/eco.tcl flow/eco_port_names.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-ECO_STAMP := $(ECO_RESULTS)/eco.$(ECO_KEY).stamp
-ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco
-eco: $(ECO_STAMP)
-
-$(ECO_STAMP): $(ROUTE_STAMP)
-	rm -f $(ECO_RESULTS)/eco.*.stamp
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	PMX_ECO_RESULTS=$(ECO_RESULTS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	$(ORFS_ECO) do-finish do-gds
-	touch $@
-
-# closing ECO round (flow/eco_close.tcl) on the first round's routed database: late port registers
-# off their leaf buffers, the nets at the drc markers that sign-off's drc check finds in the first
-# round's GDS, and setup and hold with a margin; written as the variant NAME_close, which gets its own
-# fill, final report and GDS in the threshold-voltage round below. the drc check fails while there are
-# markers, so its status is not taken; its report must exist, and the round fails without it.
-CLOSE_VARIANT := $(FLOW_VARIANT)_close
-CLOSE_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(CLOSE_VARIANT)
-ECO_DRC := $(CURDIR)/build/signoff/$(ECO_VARIANT)-drc
-CLOSE_KEY := $(call key,$(ECO_KEY),flow/eco_close.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-CLOSE_STAMP := $(CLOSE_RESULTS)/close.$(CLOSE_KEY).stamp
-ORFS_CLOSE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(CLOSE_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-close
-eco-close: $(CLOSE_STAMP)
-
-$(CLOSE_STAMP): $(ECO_STAMP)
-	rm -f $(CLOSE_RESULTS)/close.*.stamp
-	mkdir -p $(CLOSE_RESULTS)
-	signoff run signoff/pmx.toml -D variant=$(ECO_VARIANT) --only drc --out $(ECO_DRC) -j $(NUM_CORES) || true
-	test -f $(ECO_DRC)/report.json -a -f $(ECO_DRC)/drc/violations.txt
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(CLOSE_RESULTS)/
-	PMX_ECO_RESULTS=$(CLOSE_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_6_close_extract
-	PMX_ECO_RESULTS=$(CLOSE_RESULTS) PMX_ECO_DRC=$(ECO_DRC) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl \
-		RUN_LOG_NAME_STEM=5_7_close
-	touch $@
-
-# threshold-voltage round (flow/eco_vt.tcl) on the closing round's routed database: the cells of the
-# paths that still miss setup by less than 3 ps take their SLVT twins, which keep every wire; written
-# as the variant NAME_vt, which gets its own fill, final report and GDS. the fixing round below takes
-# it up.
-VT_VARIANT := $(FLOW_VARIANT)_vt
-VT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(VT_VARIANT)
-VT_KEY := $(call key,$(CLOSE_KEY),flow/eco_vt.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-VT_STAMP := $(VT_RESULTS)/vt.$(VT_KEY).stamp
-ORFS_VT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-vt
-eco-vt: $(VT_STAMP)
-
-$(VT_STAMP): $(CLOSE_STAMP)
-	rm -f $(VT_RESULTS)/vt.*.stamp
-	mkdir -p $(VT_RESULTS)
-	cp $(CLOSE_RESULTS)/1_2_yosys.v $(CLOSE_RESULTS)/1_synth.sdc $(VT_RESULTS)/
-	PMX_ECO_INPUT=$(CLOSE_RESULTS) PMX_ECO_RESULTS=$(VT_RESULTS) $(ORFS_CLOSE) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_8_vt
-	$(ORFS_VT) do-finish do-gds
-	touch $@
-
-# fixing ECO round (flow/eco_fix.tcl) on the threshold-voltage round's routed database: the nets with
-# a pin over 280 ps of slew are repaired by the resizer, each cell under a V1 marker of sign-off's
-# drc check on that round's GDS moves by one site, setup and hold are repaired with 10 ps margins,
-# and the whole block is routed again from a new global route; written as the variant NAME_fix, which
-# gets its own fill, final report and GDS. the drc check fails while there are markers, so its status
-# is not taken; its report must exist, and the round fails without it.
-FIX_VARIANT := $(FLOW_VARIANT)_fix
-FIX_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIX_VARIANT)
-VT_DRC := $(CURDIR)/build/signoff/$(VT_VARIANT)-drc
-FIX_KEY := $(call key,$(VT_KEY),flow/eco_fix.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-FIX_STAMP := $(FIX_RESULTS)/fix.$(FIX_KEY).stamp
-ORFS_FIX := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIX_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-fix
-eco-fix: $(FIX_STAMP)
-
-$(VT_DRC)/report.json: $(VT_STAMP)
-	signoff run signoff/pmx.toml -D variant=$(VT_VARIANT) --only drc --out $(VT_DRC) -j $(NUM_CORES) || true
-	test -f $(VT_DRC)/report.json -a -f $(VT_DRC)/drc/violations.txt
-	touch $@
-
-$(FIX_STAMP): $(VT_STAMP) $(VT_DRC)/report.json
-	rm -f $(FIX_RESULTS)/fix.*.stamp
-	mkdir -p $(FIX_RESULTS)
-	cp $(VT_RESULTS)/1_2_yosys.v $(VT_RESULTS)/1_synth.sdc $(FIX_RESULTS)/
-	PMX_ECO_INPUT=$(VT_RESULTS) PMX_ECO_RESULTS=$(FIX_RESULTS) PMX_ECO_DRC=$(VT_DRC) $(ORFS_VT) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_9_fix
-	$(ORFS_FIX) do-finish do-gds
-	touch $@
-
-# second threshold-voltage round (flow/eco_vt.tcl again) on the fixing round's routed database,
-# whose whole-block route moved setup by about 20 ps from its repair (run route-6); written as the
-# variant NAME_fixvt, which gets its own fill, final report and GDS. the slew round below takes it
-# up.
-FIXVT_VARIANT := $(FLOW_VARIANT)_fixvt
-FIXVT_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(FIXVT_VARIANT)
-FIXVT_KEY := $(call key,$(FIX_KEY),flow/eco_vt.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-FIXVT_STAMP := $(FIXVT_RESULTS)/fixvt.$(FIXVT_KEY).stamp
-ORFS_FIXVT := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FIXVT_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-fixvt
-eco-fixvt: $(FIXVT_STAMP)
-
-$(FIXVT_STAMP): $(FIX_STAMP)
-	rm -f $(FIXVT_RESULTS)/fixvt.*.stamp
-	mkdir -p $(FIXVT_RESULTS)
-	cp $(FIX_RESULTS)/1_2_yosys.v $(FIX_RESULTS)/1_synth.sdc $(FIXVT_RESULTS)/
-	PMX_ECO_INPUT=$(FIX_RESULTS) PMX_ECO_RESULTS=$(FIXVT_RESULTS) $(ORFS_FIX) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_10_fixvt
-	$(ORFS_FIXVT) do-finish do-gds
-	touch $@
-
-# slew round (flow/eco_slew.tcl) on the second threshold-voltage round's routed database: the
-# driver of each net with a pin over 300 ps of slew takes its SLVT twin, which keeps every wire;
-# written as the variant NAME_slew, which gets its own fill, final report and GDS.
-SLEW_VARIANT := $(FLOW_VARIANT)_slew
-SLEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SLEW_VARIANT)
-SLEW_KEY := $(call key,$(FIXVT_KEY),flow/eco_slew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-SLEW_STAMP := $(SLEW_RESULTS)/slew.$(SLEW_KEY).stamp
-ORFS_SLEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SLEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-slew
-eco-slew: $(SLEW_STAMP)
-
-$(SLEW_STAMP): $(FIXVT_STAMP)
-	rm -f $(SLEW_RESULTS)/slew.*.stamp
-	mkdir -p $(SLEW_RESULTS)
-	cp $(FIXVT_RESULTS)/1_2_yosys.v $(FIXVT_RESULTS)/1_synth.sdc $(SLEW_RESULTS)/
-	PMX_ECO_INPUT=$(FIXVT_RESULTS) PMX_ECO_RESULTS=$(SLEW_RESULTS) $(ORFS_FIXVT) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_11_slew
-	$(ORFS_SLEW) do-finish do-gds
-	touch $@
-
-# skew rounds on the slew round's routed database. the buffer step (flow/eco_skew_buffer.tcl) puts a
-# buffer in front of each early sink that shares its net with other cells of the tree, and routes
-# the changed nets incrementally, as the variant NAME_skewbuf; the swap step (flow/eco_skew.tcl)
-# gives the clock buffers and gates whose sinks are all early a slower twin, which keeps every
-# wire, as the variant NAME_skew, which gets its own fill, final report and GDS. it is the last
-# round, which the sign-off targets below judge.
-SKEWBUF_VARIANT := $(FLOW_VARIANT)_skewbuf
-SKEWBUF_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEWBUF_VARIANT)
-SKEWBUF_KEY := $(call key,$(SLEW_KEY),flow/eco_skew_buffer.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-SKEWBUF_STAMP := $(SKEWBUF_RESULTS)/skewbuf.$(SKEWBUF_KEY).stamp
-ORFS_SKEWBUF := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEWBUF_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-SKEW_VARIANT := $(FLOW_VARIANT)_skew
-SKEW_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(SKEW_VARIANT)
-SKEW_KEY := $(call key,$(SKEWBUF_KEY),flow/eco_skew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
-SKEW_STAMP := $(SKEW_RESULTS)/skew.$(SKEW_KEY).stamp
-ORFS_SKEW := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(SKEW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-
-.PHONY: eco-skew-buffer eco-skew
-eco-skew-buffer: $(SKEWBUF_STAMP)
-eco-skew: $(SKEW_STAMP)
-
-$(SKEWBUF_STAMP): $(SLEW_STAMP)
-	rm -f $(SKEWBUF_RESULTS)/skewbuf.*.stamp
-	mkdir -p $(SKEWBUF_RESULTS)
-	cp $(SLEW_RESULTS)/1_2_yosys.v $(SLEW_RESULTS)/1_synth.sdc $(SKEWBUF_RESULTS)/
-	PMX_ECO_INPUT=$(SLEW_RESULTS) PMX_ECO_RESULTS=$(SKEWBUF_RESULTS) $(ORFS_SLEW) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_skew_buffer.tcl RUN_LOG_NAME_STEM=5_12_skew_buffer
-	touch $@
-
-$(SKEW_STAMP): $(SKEWBUF_STAMP)
-	rm -f $(SKEW_RESULTS)/skew.*.stamp
-	mkdir -p $(SKEW_RESULTS)
-	cp $(SKEWBUF_RESULTS)/1_2_yosys.v $(SKEWBUF_RESULTS)/1_synth.sdc $(SKEW_RESULTS)/
-	PMX_ECO_INPUT=$(SKEWBUF_RESULTS) PMX_ECO_RESULTS=$(SKEW_RESULTS) $(ORFS_SKEWBUF) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_13_skew
-	$(ORFS_SKEW) do-finish do-gds
-	touch $@
-
-# the one flow's two ECO stages on the main flow's routed database; neither changes a wire. the timing
+# the two ECO stages on the main flow's routed database; neither changes a wire. the timing
 # stage (flow/eco_timing.tcl) gives the cells of paths that miss setup by less than 3 ps and the
 # drivers of nets over 300 ps of slew their SLVT twins, and the cells of paths that miss hold by less
-# than 2 ps a slower twin, as the variant NAME_timing; the clock trim (flow/eco_skew.tcl) gives the
+# than 2 ps a slower twin, as the variant NAME_timing; the clock trim (flow/eco_trim.tcl) gives the
 # clock buffers and gates whose sinks are all early a slower twin, as the variant NAME_trim, which
 # gets its own fill, final report and GDS.
 TIMING_VARIANT := $(FLOW_VARIANT)_timing
@@ -305,7 +107,7 @@ ORFS_TIMING := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURD
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TIMING_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 TRIM_VARIANT := $(FLOW_VARIANT)_trim
 TRIM_RESULTS := $(WORK_HOME)/results/asap7/pmx/$(TRIM_VARIANT)
-TRIM_KEY := $(call key,$(TIMING_KEY),flow/eco_skew.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
+TRIM_KEY := $(call key,$(TIMING_KEY),flow/eco_trim.tcl flow/eco_lib.tcl flow/clock_lib.tcl)
 TRIM_STAMP := $(TRIM_RESULTS)/trim.$(TRIM_KEY).stamp
 ORFS_TRIM := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(TRIM_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -329,20 +131,14 @@ $(TRIM_STAMP): $(TIMING_STAMP)
 	mkdir -p $(TRIM_RESULTS)
 	cp $(TIMING_RESULTS)/1_2_yosys.v $(TIMING_RESULTS)/1_synth.sdc $(TRIM_RESULTS)/
 	PMX_ECO_INPUT=$(TIMING_RESULTS) PMX_ECO_RESULTS=$(TRIM_RESULTS) $(ORFS_TIMING) run \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_6_trim
+		RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_trim
 	$(ORFS_TRIM) do-finish do-gds
 	touch $@
 
-# the last round, whose variant the sign-off targets, the own scripts and the views judge
-ifeq ($(PMX_FLOW),one)
+# the last stage, whose variant the sign-off targets, the own scripts and the views judge
 LAST_ROUND := eco-trim
 LAST_VARIANT := $(TRIM_VARIANT)
 LAST_RESULTS := $(TRIM_RESULTS)
-else
-LAST_ROUND := eco-skew
-LAST_VARIANT := $(SKEW_VARIANT)
-LAST_RESULTS := $(SKEW_RESULTS)
-endif
 
 # checks on the placed design
 flow-ci: place

@@ -218,14 +218,13 @@ width plus height (24 flops over 50 um left one routed gate net at a clock-pin s
 67.6 ps at TT, over the limit of 60). The gates are then leaves of one tree with the free flops and the banks,
 and a gate's own delay is the only gap between its clock pin and its flops. After the tree,
 sinks that the builder left on its last level get a leaf buffer, so that every sink is the
-same number of buffers from the clock pin, and the cloned enable nets are repaired. Once
-routed, the tree is balanced by a skew round: the buffers and gates whose sinks are all early
-take a slower twin of the same outline (LVT or RVT for SLVT), and an early sink that shares
-its net with other cells of the tree gets a buffer of its own. In the one flow (``PMX_FLOW=one``) the
-same balancing runs in the clock-tree stage on placement estimates, on the leaf buffers and
-gates only, so that the trunk keeps its SLVT buffers and the insertion delay; after routing a
-clock trim gives the remaining early leaves their slower twins, and no wire changes. There
-each gate also keeps a free site on either side, since vias on a gate's pin and on an
+same number of buffers from the clock pin, and the cloned enable nets are repaired. The
+clock-tree stage then balances the tree on placement estimates: the leaf buffers and gates
+whose sinks are all early take a slower twin of the same outline (LVT or RVT for SLVT), so
+that the trunk keeps its SLVT buffers and the insertion delay, and an early sink that shares
+its net with other cells of the tree gets a buffer of its own. After routing, a clock trim
+gives the leaves that are still early their slower twins, and no wire changes. Each gate
+keeps a free site on either side in every legalization, since vias on a gate's pin and on an
 abutting neighbor's broke the deck's V1 corner spacing (run one-3), and a V1 blockage over
 the two end stubs of its ``CLK`` pin during the detailed route, since a router via on such a
 stub stands too close to the cell's own V1 (run one-4).

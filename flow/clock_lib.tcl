@@ -79,7 +79,8 @@ proc slower_twins {master} {
   return {}
 }
 
-# the clock tree of the skew rounds: the sinks of clk, the tree above them, and their late arrivals
+# the clock tree, for the clock-tree stage and the clock trim: the sinks of clk, the tree above
+# them, and their late arrivals
 
 # target spread of the sinks' late arrivals at the slow corner, in ps, with the constraints' 5%
 # derates; these add about 5% of the arrival to each, and early and late slews a few ps more, so

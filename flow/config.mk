@@ -63,21 +63,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-ifeq ($(PMX_FLOW),one)
 # design rules and timing are repaired again on the global route's parasitics, with margins for the
-# step to the routed wires: setup 10 ps, hold 10 ps, slew and load 20% under their limits
+# step to the routed wires: setup 10 ps, hold 10 ps, slew and load 20% under their limits. the
+# slew and load margins act at placement too.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-else
-# timing repair at global route ran past an hour in run grt-1 without ending, so the last
-# setup and hold fixes are left to the ECO stages on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
-# 20 ps of hold margin covers the spread between the flow's multi-corner view and one-corner sign-off
-export HOLD_SLACK_MARGIN = 20
-endif
 
 # placement
 # leaves headroom for repair buffers, the clock tree and hold buffers at the bank inputs

@@ -1,14 +1,8 @@
 # port nets named after their ports
 # a port buffer's inner net keeps the port's name when the buffer is added, and the netlist writer
 # then takes that net for the port itself, so the buffer drives the port from both sides. the inner
-# net takes a name of its own and the port's net the port's name.
-# standalone, through the flow's run target, it repairs the routed database of an ECO variant.
-set standalone [expr {[ord::get_db_block] eq "NULL"}]
-if {$standalone} {
-  source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 5_route.odb 5_route.sdc
-}
-
+# net takes a name of its own and the port's net the port's name. flow/post_global_route.tcl sources
+# it after the port buffers.
 set block [ord::get_db_block]
 set renamed 0
 foreach bterm [$block getBTerms] {
@@ -22,7 +16,3 @@ foreach bterm [$block getBTerms] {
   incr renamed
 }
 utl::info FLW 956 "$renamed port nets renamed after their ports"
-
-if {$standalone} {
-  write_db $::env(RESULTS_DIR)/5_route.odb
-}

@@ -93,13 +93,11 @@ foreach gate $gates {
   }
 }
 utl::info FLW 943 "[llength $gate_nets] clock gates of at most $gate_flops flops"
-# in the one flow each gate keeps a free site on either side in every legalization from here on
+# each gate keeps a free site on either side in every legalization from here on
 # (flow/pre_global_route.tcl repeats it for the global-route stage): in run one-3 each of the four
 # V1.S.2 markers of the drc deck lay between a via on a gate's pin and a via on an abutting
 # neighbor's pin, closer corner to corner than the deck allows and the router's rules hold
-if {[info exists ::env(PMX_FLOW)] && $::env(PMX_FLOW) eq "one"} {
-  set_placement_padding -masters [$gate_master getName] -left 1 -right 1
-}
+set_placement_padding -masters [$gate_master getName] -left 1 -right 1
 detailed_placement
 
 # gated nets

@@ -7,6 +7,4 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
 # clock gates keep a free site on either side in the repair's legalization (flow/pre_cts.tcl)
-if {[info exists ::env(PMX_FLOW)] && $::env(PMX_FLOW) eq "one"} {
-  set_placement_padding -masters ICGx8DC_ASAP7_75t_SL -left 1 -right 1
-}
+set_placement_padding -masters ICGx8DC_ASAP7_75t_SL -left 1 -right 1

@@ -1,6 +1,12 @@
 ECO rounds on the routed database
 =================================
 
+This is the history of the chain of eight ECO stages that followed the main flow up to run
+route-10. The one flow replaced it once run one-5 signed off. The chain's scripts
+(``flow/eco.tcl``, ``eco_close.tcl``, ``eco_vt.tcl``, ``eco_fix.tcl``, ``eco_slew.tcl`` and
+``eco_skew_buffer.tcl``) and its make targets were removed after commit 639ea7e, where they can
+still be read, and the skew rounds' swap step stays as the clock trim (``flow/eco_trim.tcl``).
+
 The main flow (``make final``) ends at about -28 ps of setup and -35 ps of hold at FF on
 its own (run route-3). Eight scripted stages follow it on the routed database, each as a
 flow variant with its own results: the first ECO round, the closing round, the

@@ -8,9 +8,10 @@ power.sources.VDD = [["M7", 4.692, 7.560], ["M7", 15.492, 7.560], ["M7", 26.292,
 power.sources.VSS = [["M7", 4.052, 18.360], ["M7", 14.852, 18.360], ["M7", 25.652, 18.360], ["M7", 36.452, 18.360], ["M7", 47.252, 18.360], ["M7", 58.052, 18.360], ["M7", 68.852, 18.360], ["M7", 79.652, 18.360], ["M7", 90.452, 18.360], ["M7", 101.252, 18.360], ["M7", 112.052, 18.360], ["M7", 122.852, 18.360], ["M7", 133.652, 18.360], ["M7", 144.452, 18.360], ["M7", 155.252, 18.360], ["M7", 166.052, 18.360], ["M7", 176.852, 18.360], ["M7", 187.652, 18.360], ["M7", 198.452, 18.360], ["M7", 209.252, 18.360], ["M7", 220.052, 18.360], ["M7", 230.852, 18.360], ["M7", 4.052, 39.960], ["M7", 14.852, 39.960], ["M7", 25.652, 39.960], ["M7", 36.452, 39.960], ["M7", 47.252, 39.960], ["M7", 58.052, 39.960], ["M7", 68.852, 39.960], ["M7", 79.652, 39.960], ["M7", 90.452, 39.960], ["M7", 101.252, 39.960], ["M7", 112.052, 39.960], ["M7", 122.852, 39.960], ["M7", 133.652, 39.960], ["M7", 144.452, 39.960], ["M7", 155.252, 39.960], ["M7", 166.052, 39.960], ["M7", 176.852, 39.960], ["M7", 187.652, 39.960], ["M7", 198.452, 39.960], ["M7", 209.252, 39.960], ["M7", 220.052, 39.960], ["M7", 230.852, 39.960], ["M7", 4.052, 61.560], ["M7", 14.852, 61.560], ["M7", 25.652, 61.560], ["M7", 36.452, 61.560], ["M7", 47.252, 61.560], ["M7", 58.052, 61.560], ["M7", 68.852, 61.560], ["M7", 79.652, 61.560], ["M7", 90.452, 61.560], ["M7", 101.252, 61.560], ["M7", 112.052, 61.560], ["M7", 122.852, 61.560], ["M7", 133.652, 61.560], ["M7", 144.452, 61.560], ["M7", 155.252, 61.560], ["M7", 166.052, 61.560], ["M7", 176.852, 61.560], ["M7", 187.652, 61.560], ["M7", 198.452, 61.560], ["M7", 209.252, 61.560], ["M7", 220.052, 61.560], ["M7", 230.852, 61.560], ["M7", 4.052, 83.160], ["M7", 14.852, 83.160], ["M7", 25.652, 83.160], ["M7", 36.452, 83.160], ["M7", 47.252, 83.160], ["M7", 58.052, 83.160], ["M7", 68.852, 83.160], ["M7", 79.652, 83.160], ["M7", 90.452, 83.160], ["M7", 101.252, 83.160], ["M7", 112.052, 83.160], ["M7", 122.852, 83.160], ["M7", 133.652, 83.160], ["M7", 144.452, 83.160], ["M7", 155.252, 83.160], ["M7", 166.052, 83.160], ["M7", 176.852, 83.160], ["M7", 187.652, 83.160], ["M7", 198.452, 83.160], ["M7", 209.252, 83.160], ["M7", 220.052, 83.160], ["M7", 230.852, 83.160], ["M7", 4.052, 104.760], ["M7", 14.852, 104.760], ["M7", 25.652, 104.760], ["M7", 36.452, 104.760], ["M7", 47.252, 104.760], ["M7", 58.052, 104.760], ["M7", 68.852, 104.760], ["M7", 79.652, 104.760], ["M7", 90.452, 104.760], ["M7", 101.252, 104.760], ["M7", 112.052, 104.760], ["M7", 122.852, 104.760], ["M7", 133.652, 104.760], ["M7", 144.452, 104.760], ["M7", 155.252, 104.760], ["M7", 166.052, 104.760], ["M7", 176.852, 104.760], ["M7", 187.652, 104.760], ["M7", 198.452, 104.760], ["M7", 209.252, 104.760], ["M7", 220.052, 104.760], ["M7", 230.852, 104.760], ["M7", 4.052, 126.360], ["M7", 14.852, 126.360], ["M7", 25.652, 126.360], ["M7", 36.452, 126.360], ["M7", 47.252, 126.360], ["M7", 58.052, 126.360], ["M7", 68.852, 126.360], ["M7", 79.652, 126.360], ["M7", 90.452, 126.360], ["M7", 101.252, 126.360], ["M7", 112.052, 126.360], ["M7", 122.852, 126.360], ["M7", 133.652, 126.360], ["M7", 144.452, 126.360], ["M7", 155.252, 126.360], ["M7", 166.052, 126.360], ["M7", 176.852, 126.360], ["M7", 187.652, 126.360], ["M7", 198.452, 126.360], ["M7", 209.252, 126.360], ["M7", 220.052, 126.360], ["M7", 230.852, 126.360], ["M7", 4.052, 147.960], ["M7", 14.852, 147.960], ["M7", 25.652, 147.960], ["M7", 36.452, 147.960], ["M7", 47.252, 147.960], ["M7", 58.052, 147.960], ["M7", 68.852, 147.960], ["M7", 79.652, 147.960], ["M7", 90.452, 147.960], ["M7", 101.252, 147.960], ["M7", 112.052, 147.960], ["M7", 122.852, 147.960], ["M7", 133.652, 147.960], ["M7", 144.452, 147.960], ["M7", 155.252, 147.960], ["M7", 166.052, 147.960], ["M7", 176.852, 147.960], ["M7", 187.652, 147.960], ["M7", 198.452, 147.960], ["M7", 209.252, 147.960], ["M7", 220.052, 147.960], ["M7", 230.852, 147.960]]
 # power sources end
 
-# the flow variant whose results are judged: signoff run signoff/pmx.toml -D variant=NAME
+# the flow variant whose results are judged, by default the clock trim of the variant base (make
+# signoff); another: signoff run signoff/pmx.toml -D variant=NAME
 [vars]
-variant = "base"
+variant = "base_trim"
 
 [files]
 synth = "build/flow/results/asap7/pmx/$variant/1_2_yosys.v"

@@ -1,10 +1,8 @@
-# Swap step of the skew rounds, on the routed database of the buffer step (flow/eco_skew_buffer.tcl)
-# in the chain, and the clock trim of the one flow, on the routed database of its timing stage
-# (flow/eco_timing.tcl): clock buffers and clock gates whose every sink is early take a slower
-# twin of their master (LVT or RVT for SLVT), which has the same outline and pins, so no wire
-# changes and the input's extraction stays valid. It runs through the flow's run target in the
-# environment of its input's variant and writes 5_route.odb and 5_route.sdc of the variant
-# NAME_skew (make eco-skew) or NAME_trim (make eco-trim) into PMX_ECO_RESULTS.
+# Clock trim on the routed database of the timing stage (flow/eco_timing.tcl): clock buffers and
+# clock gates whose every sink is early take a slower twin of their master (LVT or RVT for SLVT),
+# which has the same outline and pins, so no wire changes and the input's extraction stays valid.
+# It runs through the flow's run target in the environment of its input's variant and writes
+# 5_route.odb and 5_route.sdc of the variant NAME_trim (make eco-trim) into PMX_ECO_RESULTS.
 #
 # The tree's sinks are those of scripts/clock_insertion.tcl: every scan flop, every clock gate and
 # the four bank clock pins on clk. Route-7's late arrivals at SS spread over 93.7 ps (212.2 to
@@ -22,7 +20,7 @@ set out $::env(PMX_ECO_RESULTS)
 set input $::env(PMX_ECO_INPUT)
 file mkdir $out
 
-eco_load $input/eco_output.spef "the swap step"
+eco_load $input/eco_output.spef "the clock trim"
 set block [ord::get_db_block]
 
 # floors of the worst setup and hold slack over both corners, in ps; the lower of each and its
@@ -70,7 +68,7 @@ lassign [range_of $sink_pins] earliest_after latest_after
 utl::info FLW 984 [format "%d cells swapped; late arrivals %.1f to %.1f ps (spread %.1f,\
   before %.1f); %d cells with early sinks kept" [llength $swaps] $earliest_after $latest_after \
   [expr {$latest_after - $earliest_after}] [expr {$latest - $earliest}] $kept]
-eco_report "after the swap step, on the same wires"
+eco_report "after the clock trim, on the same wires"
 if {[worst_setup] < $setup_limit || [worst_hold] < $hold_limit} {
   error "the swaps took setup or hold under the floors"
 }

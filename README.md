@@ -77,15 +77,16 @@ Rumur (Debian package `rumur`).
 ## Use
 
 Run every flow target of one variant with the same settings, since the stage keys include
-the command line. Run one-3 used `PMX_FLOW=one FLOW_VARIANT=one NUM_CORES=12`; the chain's
-runs used `FLOW_VARIANT=depth NUM_CORES=12`.
+the command line. Run one-5 used `FLOW_VARIANT=one NUM_CORES=12` (with the flow switch
+`PMX_FLOW=one` of its commit); without `FLOW_VARIANT` the variant is `base`, whose last stage
+`base_trim` is what a plain `signoff run signoff/pmx.toml` judges.
 
 | Command | Does |
 |---|---|
 | `make ci` | The test command: `signoff` lock, design, bench, mutant and coverage checks, the four-state check, the flow through placement with its checks, and the early check |
 | `make place` | Synthesis, scan swap, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make final` | Clock tree, routing, fill, final report and GDS |
-| `make signoff` | The ECO stages on the routed database (`make eco-trim` with `PMX_FLOW=one`, `make eco-skew` for the chain), then the complete `signoff` run of the last stage and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | The two ECO stages on the routed database (`make eco-timing`, `make eco-trim`), then the complete `signoff` run of the last stage and the own scripts: scan shift, four-state reset, insertion delay and skew at SS, TT and FF, cell count and SLVT share, floorplan and chain checks; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | Hand-off views of the last stage in `build/views`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist, the SDC of each mode and the insertion-delay report of each corner |
 | `make views-check` | Reads the views back against the routed database; `make views-check-bad` must fail on a model with one arc moved |
 | `make clock-insertion` | Insertion delay and skew over every flop, clock gate and bank clock pin, one corner a session |
@@ -93,10 +94,10 @@ runs used `FLOW_VARIANT=depth NUM_CORES=12`.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make xcheck` | Four-state Icarus run: no control output unknown after reset |
 
-With `PMX_FLOW=one` the ECO stages are `make eco-timing` and `make eco-trim`; the chain's
-are `make eco`, `eco-close`, `eco-vt`, `eco-fix`, `eco-fixvt`, `eco-slew`, `eco-skew-buffer`
-and `eco-skew`. Each writes a flow variant of its own; both sets are described in
-`runs/eco-rounds.rst`. `scripts/view_figures.py build/views` prints the port and clock-pin
+The timing stage (`make eco-timing`) swaps threshold-voltage twins for setup, slew and hold,
+and the clock trim (`make eco-trim`) slows early leaves of the clock tree; neither changes a
+wire, and each writes a flow variant of its own. The ECO chain that came before them is
+described in `runs/eco-rounds.rst`. `scripts/view_figures.py build/views` prints the port and clock-pin
 figures of the Liberty models. The feed points of the chip's grid in `signoff/pmx.toml` are written
 from the routed database by `scripts/power_sources.tcl`, and the specification's size
 table by `scripts/size_table.py`.
