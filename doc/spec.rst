@@ -354,18 +354,18 @@ size is neither padded nor cut. The estimate was low for these reasons:
   seed table.
 - The register file's read multiplexers and write selects take about 6,200 cells
   beside its 1,276 flops.
-- Hold repair adds 10,920 buffers, about one for each flop. Most of them sit on scan
+- Hold repair adds 11,264 buffers, about one for each flop. Most of them sit on scan
   links, where one flop's output reaches the next flop's scan input with almost no
   delay (9,185 of route-8's 11,329 hold buffers drove a scan input).
-- The clock tree adds 1,065 cells (629 buffers and 436 clock gate clones), and
-  placement adds 4,245 repair buffers and 798 port buffers.
+- The clock tree adds 1,317 cells (697 buffers and 620 clock gate clones), and
+  placement adds 4,276 repair buffers and 798 port buffers.
 
-The table below is route-9's. It is taken from the synthesized netlist, the placed
-database and the final database of the main flow, before the ECO stages on the routed
-database, which add a few hundred cells. Cells are counted as the size script counts
-them, without taps, fill, decap and tie cells. Cells that synthesis leaves without a
-unit name are counted in the unit whose registers they feed, and the four banks are not
-counted.
+The table below is run one-5's. It is taken from the synthesized netlist, the placed
+database and the database that sign-off judged, after the clock trim. Cells are counted as
+the size script counts them, without taps, fill, decap and tie cells. Cells that synthesis
+leaves without a unit name are counted in the unit whose registers they feed, and the four
+banks are not counted. The twelve cells under other are the global route's eight port
+buffers and four clones of the repair.
 
 .. include:: size_table.rst
 
