@@ -10,12 +10,11 @@ the abstract LEF, the Liberty models for SS (0.63 V, 100 C), TT (0.70 V, 25 C) a
 at the ports is given in the Claystone-PMX interface document, and the design and its
 budgets in the Claystone-PMX specification.
 
-Every figure below comes from run one-3, built by ``make signoff PMX_FLOW=one`` from an
-empty build folder with the RTL of commit 67bd553 and the flow of commit 03631f5, or
-from the hand-off views written from one-3's final database. The source column of each
+Every figure below comes from run one-5, built by ``make signoff PMX_FLOW=one`` from an
+empty build folder with the RTL of commit 67bd553 and the flow of commit 4a7bae7, or
+from the hand-off views written from one-5's final database. The source column of each
 table names the check, script or view that gave the figure. A few figures were read
-from one-3's final database outside the run itself, and their source says so. A figure
-whose source still names route-8, the previous run, has not been measured on one-3.
+from one-5's final database or netlist outside the run itself, and their source says so.
 
 Abstract
 --------
@@ -32,13 +31,13 @@ The origin of the block is the lower-left corner of the die, and the abstract's
      - Source
    * - Die
      - 238.687 x 150.679 um, 35,965.1 um\ :sup:`2`
-     - one-3, abstract and ``signoff`` placement
+     - one-5, abstract and ``signoff`` placement
    * - Core
      - (2.052, 2.160) to (236.682, 148.500)
-     - one-3 database
+     - one-5 database
    * - Signal routing
      - M1 to M7
-     - one-3, ``signoff`` routing
+     - one-5, ``signoff`` routing
 
 Pins
 ~~~~
@@ -61,102 +60,102 @@ abstract is the reference for each bit. No pin lies on the north edge.
      - M4
      - ``vl_vertex[159:0]``
      - 2.796 to 36.396
-     - one-3 abstract
+     - one-5 abstract
    * - West
      - M4
      - ``vl_slot[9:0]``
      - 35.820 to 42.540
-     - one-3 abstract
+     - one-5 abstract
    * - West
      - M4
      - ``vl_write[1:0]``
      - 36.012 to 36.492
-     - one-3 abstract
+     - one-5 abstract
    * - West
      - M4
      - ``fl_face[31:0]``
      - 37.452 to 85.164
-     - one-3 abstract
+     - one-5 abstract
    * - West
      - M4
      - ``vl_valid``, ``vl_ready``
      - 38.988, 39.084
-     - one-3 abstract
+     - one-5 abstract
    * - West
      - M4
      - ``fl_valid``, ``fl_ready``
      - 41.100, 41.484
-     - one-3 abstract
+     - one-5 abstract
    * - East
      - M4
      - ``pr_data[511:0]``
      - 45.612 to 99.660
-     - one-3 abstract
+     - one-5 abstract
    * - East
      - M4
      - ``pr_credit[1:0]``
      - 86.700 to 96.108
-     - one-3 abstract
+     - one-5 abstract
    * - East
      - M4
      - ``pr_valid[1:0]``
      - 96.780 to 96.876
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``scan_in[7:0]``
      - 0.780 to 1.452
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``scan_en``
      - 2.796
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``scan_out[7:0]``
      - 10.284 to 22.092
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``clk_cfg``
      - 83.436
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``cfg_wdata[31:0]``
      - 83.532 to 95.916
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``rst_cfg_n``
      - 91.692
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``cfg_rdata[31:0]``
      - 91.980 to 98.124
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``rst_n``
      - 92.076
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``cfg_write``, ``cfg_req``, ``cfg_ack``
      - 93.228, 94.284, 96.972
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``cfg_addr[5:0]``
      - 96.780 to 97.644
-     - one-3 abstract
+     - one-5 abstract
    * - South
      - M5
      - ``clk``
      - 105.180
-     - one-3 abstract
+     - one-5 abstract
 
 The ``clk`` pin stands 3 um west of the bank group and 14.2 um west of the middle of the
 south edge, where the block's port buffer and the root of its tree are placed.
@@ -173,15 +172,15 @@ Obstructions
      - Source
    * - M1 to M7
      - (0, 0) to (238.687, 148.617)
-     - one-3 abstract
+     - one-5 abstract
    * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
      - (0, 0) to (238.687, 148.617)
-     - one-3 abstract
+     - one-5 abstract
    * - M8, M9
      - none
-     - one-3 abstract
+     - one-5 abstract
 
-The obstruction is the bounding box of the block's own shapes in one-3's database.
+The obstruction is the bounding box of the block's own shapes in one-5's database.
 The strip of 2.062 um along the north edge above it holds no shape of the block. Chip
 routing over the block is on M8 and M9.
 
@@ -207,13 +206,13 @@ y = 2.151 to 148.617.
      - 0.544
      - 4.420 + 10.8 k, k = 0 to 21
      - 10.8
-     - one-3 abstract
+     - one-5 abstract
    * - VSS
      - 22
      - 0.544
      - 3.780 + 10.8 k, k = 0 to 21
      - 10.8
-     - one-3 abstract
+     - one-5 abstract
 
 The static drop of the block was analysed with the chip's grid taken as ideal above
 M7. Its M8 straps are assumed to cross the block every 21.6 um for each supply, and
@@ -233,11 +232,11 @@ database.
    * - VDD
      - 7.56 + 21.6 j, j = 0 to 6
      - 1.60% (11.2 mV) at (136.35, 99.63)
-     - one-3, ``signoff`` ir
+     - one-5, ``signoff`` ir
    * - VSS
      - 18.36 + 21.6 j, j = 0 to 6
-     - 0.67% (4.7 mV) at (144.02, 31.86)
-     - one-3, ``signoff`` ir
+     - 0.69% (4.8 mV) at (144.02, 31.86)
+     - one-5, ``signoff`` ir
 
 The specification's limit is 3% a rail. A chip grid that is coarser than this,
 with M8 straps of a supply further apart than 21.6 um or not landing on every M7
@@ -267,23 +266,23 @@ section Budgets).
      - Skew with derates
      - Source
    * - SS
-     - 296.5
-     - 209.0 to 282.4
-     - 73.4
-     - 98.0
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 295.2
+     - 206.8 to 281.1
+     - 74.3
+     - 98.7
+     - one-5, ``scripts/clock_insertion.tcl``
    * - TT
-     - 231.7
-     - 160.6 to 220.7
-     - 60.1
-     - 79.1
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 230.1
+     - 158.1 to 219.2
+     - 61.1
+     - 80.0
+     - one-5, ``scripts/clock_insertion.tcl``
    * - FF
-     - 197.3
-     - 132.8 to 187.9
-     - 55.1
-     - 71.1
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 196.0
+     - 130.5 to 186.6
+     - 56.1
+     - 72.0
+     - one-5, ``scripts/clock_insertion.tcl``
 
 .. list-table:: ``clk_cfg``, ps
    :header-rows: 1
@@ -297,22 +296,22 @@ section Budgets).
      - Source
    * - SS
      - 60.2
-     - 52.2 to 57.3
-     - 5.1
-     - 10.6
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 52.4 to 57.3
+     - 4.9
+     - 10.4
+     - one-5, ``scripts/clock_insertion.tcl``
    * - TT
-     - 46.4
-     - 40.0 to 44.2
-     - 4.2
-     - 8.4
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 46.3
+     - 40.1 to 44.1
+     - 4.1
+     - 8.3
+     - one-5, ``scripts/clock_insertion.tcl``
    * - FF
-     - 38.8
-     - 33.2 to 37.0
-     - 3.8
-     - 7.3
-     - one-3, ``scripts/clock_insertion.tcl``
+     - 38.7
+     - 33.2 to 36.9
+     - 3.6
+     - 7.1
+     - one-5, ``scripts/clock_insertion.tcl``
 
 .. list-table:: Earliest and latest sinks
    :header-rows: 1
@@ -324,19 +323,19 @@ section Budgets).
      - Latest
    * - ``clk``
      - SS
-     - ``u_dispatch.face_edges[0][0]``
-     - ``u_lane1.g_entry[3].second[20]``
+     - ``u_lane1.g_entry[0].u_operands_gate.u_icg_clone_4``
+     - ``u_lane1.g_entry[0].second[39]``
    * - ``clk``
      - TT
      - ``u_rob.send_valid[1]``
-     - ``u_lane1.g_entry[3].second[20]``
+     - ``u_lane1.g_entry[0].second[39]``
    * - ``clk``
      - FF
      - ``u_rob.send_valid[1]``
-     - ``u_lane1.g_entry[3].second[20]``
+     - ``u_lane1.g_entry[0].second[39]``
    * - ``clk_cfg``
      - SS
-     - ``u_cfg.wdata_cfg[1]``
+     - ``u_cfg.cfg_rdata[15]``
      - ``u_cfg.cfg_rdata[7]``
    * - ``clk_cfg``
      - TT, FF
@@ -345,7 +344,7 @@ section Budgets).
 
 The chip's tree is balanced against the insertion in these tables. The Liberty models
 also carry clock-tree arcs of their own, which read lower than the insertion (at SS,
-269.1 ps against 296.5 for ``clk``) and are listed here as the models hold them.
+268.1 ps against 295.2 for ``clk``) and are listed here as the models hold them.
 
 .. list-table:: Clock pins
    :header-rows: 1
@@ -356,16 +355,16 @@ also carry clock-tree arcs of their own, which read lower than the insertion (at
      - Pin capacitance (fF), SS, TT, FF
      - Source
    * - ``clk``
-     - 195.8 to 269.1, 153.2 to 213.2, 128.1 to 183.2
-     - 10.49, 10.59, 10.74
-     - one-3 Liberty models
+     - 194.3 to 268.1, 151.0 to 212.0, 126.0 to 182.1
+     - 9.24, 9.34, 9.49
+     - one-5 Liberty models
    * - ``clk_cfg``
-     - 46.3 to 51.0, 36.1 to 40.1, 30.6 to 34.2
-     - 2.78, 2.87, 3.02
-     - one-3 Liberty models
+     - 46.4 to 50.9, 36.1 to 40.0, 30.6 to 34.1
+     - 2.86, 2.95, 3.10
+     - one-5 Liberty models
 
 Both clock pins were timed with a ``BUFx8`` driver. The worst clock slew at a sink is
-48.6 ps at TT against 60 ps (one-3, ``signoff`` clocks).
+48.6 ps at TT against 60 ps (one-5, ``signoff`` clocks).
 
 Ports
 -----
@@ -441,17 +440,17 @@ are clocked at that mean arrival. The port registers stand close to it.
      - Port registers, furthest from the mean at SS
      - Source
    * - ``clk``
-     - 246.9
-     - 191.4
-     - 161.1
-     - 32.7 (limit 50), 953 registers
-     - one-3, ``signoff`` clocks
+     - 244.3
+     - 188.8
+     - 158.7
+     - 32.9 (limit 50), 953 registers
+     - one-5, ``signoff`` clocks
    * - ``clk_cfg``
-     - 54.5
-     - 41.8
-     - 34.8
-     - 1.3 (limit 250), 73 registers
-     - one-3, ``signoff`` clocks
+     - 54.7
+     - 41.9
+     - 34.9
+     - 1.2 (limit 250), 73 registers
+     - one-5, ``signoff`` clocks
 
 The Liberty models give the block's timing as arcs at its pins, measured from the clock
 edge at the block's clock pin, with the internal clock latency and the derates
@@ -460,7 +459,7 @@ that data may arrive after the clock edge at the pin, and a negative hold that i
 change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
 ``pr_*``) and is the later of the rising and falling arc.
 
-.. list-table:: Setup at the inputs, ps (one-3 Liberty models)
+.. list-table:: Setup at the inputs, ps (one-5 Liberty models)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -472,77 +471,36 @@ change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
      - Worst port at SS
    * - Vertex and face links
      - ``clk``
-     - 31.0
-     - -4.0
-     - -21.3
+     - 37.2
+     - 0.8
+     - -17.2
      - ``fl_valid``
    * - Primitive link
      - ``clk``
-     - 7.9
-     - 4.7
-     - 2.0
-     - ``pr_credit[0]``
-   * - Configuration port
-     - ``clk_cfg``
-     - 80.8
-     - 46.2
-     - 30.6
-     - ``cfg_wdata[16]``
-   * - Scan chains 0 to 6
-     - ``clk``
-     - -83.5
-     - -68.3
-     - -56.5
-     - ``scan_in[0]``
-   * - Scan chain 7
-     - ``clk_cfg``
-     - 30.0
-     - 15.6
-     - 8.3
-     - ``scan_in[7]``
-
-.. list-table:: Hold at the inputs, ps (one-3 Liberty models)
-   :header-rows: 1
-   :widths: 30 12 12 12 12 22
-
-   * - Interface
-     - Clock
-     - SS
-     - TT
-     - FF
-     - Worst port at SS
-   * - Vertex and face links
-     - ``clk``
-     - 127.0
-     - 114.3
-     - 107.9
-     - ``vl_valid``
-   * - Primitive link
-     - ``clk``
-     - 27.5
-     - 25.6
-     - 29.5
+     - -26.6
+     - -27.4
+     - -26.9
      - ``pr_credit[1]``
    * - Configuration port
      - ``clk_cfg``
-     - -26.5
-     - -12.2
-     - -1.3
-     - ``cfg_wdata[2]``
+     - 81.1
+     - 46.5
+     - 30.8
+     - ``cfg_wdata[16]``
    * - Scan chains 0 to 6
      - ``clk``
-     - 193.3
-     - 145.1
-     - 123.3
-     - ``scan_in[4]``
+     - -81.8
+     - -72.7
+     - -60.8
+     - ``scan_in[6]``
    * - Scan chain 7
      - ``clk_cfg``
-     - 6.5
-     - 8.8
-     - 11.2
+     - 30.6
+     - 15.9
+     - 8.4
      - ``scan_in[7]``
 
-.. list-table:: Clock-to-output, ps (one-3 Liberty models)
+.. list-table:: Hold at the inputs, ps (one-5 Liberty models)
    :header-rows: 1
    :widths: 30 12 12 12 12 22
 
@@ -554,39 +512,80 @@ change before it. Clock-to-output is read at the budget load (4 fF, or 12 fF on
      - Worst port at SS
    * - Vertex and face links
      - ``clk``
-     - 584.2
-     - 432.9
-     - 346.8
+     - 125.3
+     - 111.3
+     - 103.8
+     - ``vl_valid``
+   * - Primitive link
+     - ``clk``
+     - 62.7
+     - 57.9
+     - 53.9
+     - ``pr_credit[1]``
+   * - Configuration port
+     - ``clk_cfg``
+     - -25.7
+     - -11.6
+     - -0.8
+     - ``cfg_wdata[2]``
+   * - Scan chains 0 to 6
+     - ``clk``
+     - 194.6
+     - 146.6
+     - 124.1
+     - ``scan_in[4]``
+   * - Scan chain 7
+     - ``clk_cfg``
+     - 6.2
+     - 8.5
+     - 11.1
+     - ``scan_in[7]``
+
+.. list-table:: Clock-to-output, ps (one-5 Liberty models)
+   :header-rows: 1
+   :widths: 30 12 12 12 12 22
+
+   * - Interface
+     - Clock
+     - SS
+     - TT
+     - FF
+     - Worst port at SS
+   * - Vertex and face links
+     - ``clk``
+     - 582.2
+     - 430.4
+     - 344.0
      - ``fl_ready``
    * - Primitive link
      - ``clk``
-     - 671.4
-     - 497.1
-     - 397.1
+     - 656.5
+     - 486.6
+     - 388.1
      - ``pr_valid[0]``
    * - Configuration port
      - ``clk_cfg``
-     - 288.0
-     - 193.6
-     - 139.1
+     - 286.0
+     - 192.3
+     - 138.3
      - ``cfg_rdata[20]``
    * - Scan chains 0 to 6
      - ``clk``
-     - 516.7
-     - 403.9
-     - 336.8
+     - 513.2
+     - 400.6
+     - 333.7
      - ``scan_out[0]``
    * - Scan chain 7
      - ``clk_cfg``
      - 295.4
-     - 204.5
-     - 152.9
+     - 204.4
+     - 152.8
      - ``scan_out[7]``
 
 Each output of the models has one clock-to-output arc, the latest path, and no
 separate earliest one. A hold check of the neighbour's flops must therefore rest on the
 block's minimum output budget of 0 ps, which the sign-off checks (the worst output hold
-slack is 40.7 ps at FF on ``cfg_ack``, one-3, ``signoff`` slack), and not on the
+slack is 40.5 ps at FF on ``cfg_ack``, one-5, ``signoff`` slack), and not on the
 models. ``scan_en`` has no arc in the models, because the functional constraints hold
 it at 0. Each reset pin has a setup arc in the models, negative at every corner, which
 comes from the 1.0 ns bound, and no hold arc.
@@ -652,8 +651,11 @@ falls. A write other than to ``CREDIT_LIMIT`` also waits for the pipeline to dra
 At power-on the flops start from arbitrary values. ``vl_ready``, ``fl_ready`` and
 ``pr_valid`` are held low from the 2nd ``clk`` edge with ``rst_n`` low, and ``cfg_ack``
 and ``cfg_rdata`` are low from the 4th ``clk_cfg`` edge with ``rst_cfg_n`` low. The
-neighbours must ignore them until then. In route-8's first gate-level run, ``pr_valid``
-read ``2'b10`` in the first cycle, before the reset had reached the core.
+neighbours must ignore them until then. In a short gate-level simulation of one-5's final
+netlist from random register values, with ``rst_n`` low from the start, ``pr_valid`` read
+``2'b10`` in the first cycle in 20 of 200 starts, before the reset had reached the core.
+``vl_ready``, ``fl_ready`` and ``pr_valid`` were low from the 2nd ``clk`` edge on in every
+start.
 
 Scan
 ----
@@ -677,17 +679,17 @@ polarity at ``scan_out`` that the shift simulation read.
      - ``clk``
      - 1,582 each
      - not inverted
-     - one-3, ``scripts/scan_shift.py``
+     - one-5, ``scripts/scan_shift.py``
    * - 5, 6
      - ``clk``
      - 1,581 each
      - inverted
-     - one-3, ``scripts/scan_shift.py``
+     - one-5, ``scripts/scan_shift.py``
    * - 7
      - ``clk_cfg``
      - 78
      - not inverted
-     - one-3, ``scripts/scan_shift.py``
+     - one-5, ``scripts/scan_shift.py``
 
 The chains hold 11,150 flops. A full load of the longest chain takes 1,582 shift
 cycles, 15.8 us at the 10 ns period.
@@ -708,17 +710,17 @@ between two edges of ``clk`` at 1.0 ns. It is held low in functional operation.
      - Value
      - Source
    * - Shift mode, worst setup slack at SS
-     - +732.7 ps
-     - one-3, ``signoff`` slack
+     - +735.8 ps
+     - one-5, ``signoff`` slack
    * - Shift mode, worst hold slack at FF
-     - +5.6 ps
-     - one-3, ``signoff`` slack
+     - +4.3 ps
+     - one-5, ``signoff`` slack
    * - Bits flushed through each chain
      - 1,646 in 3,228 cycles
-     - one-3 final netlist, ``scripts/scan_shift.py``
+     - one-5 final netlist, ``scripts/scan_shift.py``
    * - ``scan_en`` to its latest ``SE`` pin, SS, with the derates
-     - 1,252.2 ps
-     - route-8 database, ``BUFx4`` driver and zero input delay
+     - 1,170.0 ps
+     - one-5 database, ``BUFx4`` driver and zero input delay
 
 Power
 -----
@@ -738,31 +740,31 @@ power is left out.
    * - Block, workload, TT
      - 42.8 mW
      - yes
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Four banks
      - 17.3 mW
      - yes
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Clock network
      - 11.1 mW
      - no
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Sequential cells
      - 6.2 mW
      - no
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Combinational cells
      - 8.1 mW
      - no
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Workload energy
-     - 160.5 nJ in 3,750.6 ns
+     - 160.4 nJ in 3,750.6 ns
      - yes
-     - one-3, ``signoff`` power
+     - one-5, ``signoff`` power
    * - Static drop, VDD
      - 1.60%
      - yes
-     - one-3, ``signoff`` ir
+     - one-5, ``signoff`` ir
 
 The twelve instances draw about 0.51 W together on this workload at TT.
 
@@ -773,7 +775,7 @@ Every figure that rests on it is an estimate:
 * The bank power, and with it the block's power, the workload energy and the static
   drop.
 * The timing of paths that start or end at a bank, and the banks' minimum period of
-  0.843 ns (one-3, ``signoff`` slack).
+  0.843 ns (one-5, ``signoff`` slack).
 * The bank clock pins among the sinks of ``clk``, whose load comes from the same view.
 
 The port arcs of the Liberty models do not pass through a bank, because each port is
@@ -796,16 +798,15 @@ vertex of a face is the first of such a pair, the second overwrites the oldest s
 the window, and the window is eleven vertices. A vertex kept for longer, such as the
 centre of a fan, takes its slot out of the rotation and shortens the window by one.
 At 12 entries the bench reached 500 faces per 1,000 cycles on an independent-triangle
-list, the full face rate (one-3, ``signoff`` bench, test ``rates``).
+list, the full face rate (one-5, ``signoff`` bench, test ``rates``).
 
 Open items
 ----------
 
-The block is not signed off. Run one-3's sign-off gave SIGNOFF FAIL, with 27 checks
-passing and the drc check failing on four V1.S.2 markers at clock gates. The figures
-above are one-3's, except where the source names route-8, and will be replaced by
-those of the run that signs the block off. No item is listed as pending.
+The block is signed off by run one-5, whose sign-off gave SIGNOFF PASS with 28 checks
+passing. No item is pending.
 
-The drc check reads 77 of the die's 384 windows a run (one-3, ``signoff`` drc).
-Route-8's GDS passed at the default seed and at four more seeds, and which windows
-none of them read is not known.
+The drc check reads 77 of the die's 384 windows a run (one-5, ``signoff`` drc). One-5's
+GDS was drawn at the default seed in its sign-off and at seeds 2 and 3, and passed at each.
+Route-8's GDS, an earlier layout of the block, was drawn at the default seed and at
+seeds 2 to 5 and passed at each. Which windows none of the draws read is not known.

@@ -136,7 +136,9 @@ The blockages held: reading every ``ICGx8DC`` of the routed DEF finds no router 
 ``CLK`` stub within 23 nm of the cell's own V1, against ten in one-4 (the same reading on a
 detailed route of one-4's global route with the blockages, in a scratch folder, gave the
 same). The drc check reads 77 of the 384 windows, so the rest of the die is covered by that
-reading only for this one pattern.
+reading only for this one pattern. Two more draws on this GDS passed
+(``signoff run signoff/pmx.toml -D variant=one_trim --only drc --seed N`` for N = 2 and 3, 77
+windows each, 958 and 1,004 s at three threads beside another run).
 
 Own scripts
 -----------
