@@ -155,3 +155,40 @@ Each ran inside ``make signoff`` on ``one_trim`` and passed:
    clk_cfg         insertion 60.2, 46.3, 38.7 ps; skew 4.9, 4.1, 3.6 ps at SS, TT, FF
    placed cells 87643 (planned about 86000, at most 94600 accepted); SLVT 17.0% (limit 32%); CELLS PASS
    check_floorplan: clean
+
+Hand-off views
+--------------
+
+The views were written from ``one_trim`` with ``scripts/handoff_views.tcl`` (one session a
+corner, three threads, 320 s) and read back with ``scripts/check_views.py`` (three threads,
+387 s): ``VIEWS PASS``. The LEF is 238.687 by 150.679 um with 820 pins, as the database; every
+model arc at SS, TT and FF is within 0.0002 ps of flat timing of the same corner (518 setup,
+512 hold, 1,114 clock-to-output and 8 clock-tree values a corner); each SPEF holds the
+netlist's 88,722 nets. ``scripts/view_figures.py`` gives:
+
+.. code-block:: text
+
+   Setup at the inputs, ps: interface, clock, SS, TT, FF, worst port at SS
+     Vertex and face links, clk, 37.2, 0.8, -17.2, fl_valid
+     Primitive link, clk, -26.6, -27.4, -26.9, pr_credit[1]
+     Configuration port, clk_cfg, 81.1, 46.5, 30.8, cfg_wdata[16]
+     Scan chains 0 to 6, clk, -81.8, -72.7, -60.8, scan_in[6]
+     Scan chain 7, clk_cfg, 30.6, 15.9, 8.4, scan_in[7]
+   Hold at the inputs, ps: interface, clock, SS, TT, FF, worst port at SS
+     Vertex and face links, clk, 125.3, 111.3, 103.8, vl_valid
+     Primitive link, clk, 62.7, 57.9, 53.9, pr_credit[1]
+     Configuration port, clk_cfg, -25.7, -11.6, -0.8, cfg_wdata[2]
+     Scan chains 0 to 6, clk, 194.6, 146.6, 124.1, scan_in[4]
+     Scan chain 7, clk_cfg, 6.2, 8.5, 11.1, scan_in[7]
+   Clock-to-output, ps: interface, clock, SS, TT, FF, worst port at SS
+     Vertex and face links, clk, 582.2, 430.4, 344.0, fl_ready
+     Primitive link, clk, 656.5, 486.6, 388.1, pr_valid[0]
+     Configuration port, clk_cfg, 286.0, 192.3, 138.3, cfg_rdata[20]
+     Scan chains 0 to 6, clk, 513.2, 400.6, 333.7, scan_out[0]
+     Scan chain 7, clk_cfg, 295.4, 204.4, 152.8, scan_out[7]
+   Clock pins: clock-tree arcs, rising, min to max (ps) at SS, TT, FF; capacitance (fF) at SS, TT, FF
+     clk: 194.3 to 268.1, 151.0 to 212.0, 126.0 to 182.1; 9.24, 9.34, 9.49
+     clk_cfg: 46.4 to 50.9, 36.1 to 40.0, 30.6 to 34.1; 2.86, 2.95, 3.10
+
+Against one-3, the primitive link's input setup fell from +7.9 to -26.6 ps at SS and its
+hold rose from 27.5 to 62.7 ps; the integration notes carry one-5's figures.
