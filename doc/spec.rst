@@ -14,7 +14,7 @@ change between them makes the setup unit's half snap step a wire from the snap s
 instead of a second register bank. The rtl check of sign-off reported the four delta
 vectors of setup stage 3, because synthesis merged the two banks. The function is
 unchanged. A later RTL change names the report, review finding or failing test behind
-it.
+it. Release 1.0 of the block is built from this RTL by the flow of commit 551792f.
 
 Operation
 ---------

@@ -361,3 +361,14 @@ at FF of -33.7 ps on 961 endpoints in place of the row's figures.
      - 0 (router); pass (``signoff`` drc, 77 windows)
      - 11,944 (``signoff`` cell area)
      - 87,645
+   * - rel-1
+     - 551792f (RTL 67bd553), fresh clone, empty ``build/``
+     - ``make signoff SIGNOFF_FLAGS=--release``: release 1.0, **SIGNOFF PASS** with the
+       release bars, every figure equal to one-5's
+     - +19.3 (``signoff``)
+     - 0.0
+     - +4.3 at FF (``signoff``)
+     - 0 (global route)
+     - 0 (router); pass (``signoff`` drc, 77 windows)
+     - 11,944 (``signoff`` cell area)
+     - 87,645

@@ -7,65 +7,58 @@ point-sprite quads to the rasterizer in API order over a credited link. It is on
 partition on ASAP7 at 1.0 GHz with four `fakeram7_64x256` banks, placed twelve times on
 the chip.
 
-![routed layout](runs/one-3.png)
+![routed layout](runs/one-5.png)
 
-Run one-3's routed block, 238.7 x 150.7 um, colored by unit: setup blue, lane 0 bluish
+Run one-5's routed block, 238.7 x 150.7 um, colored by unit: setup blue, lane 0 bluish
 green, lane 1 sky blue, vertex and face links orange, vertex register file vermilion,
 reorder buffer yellow, dispatch reddish purple, configuration grey, hold buffers wine, clock
 tree black, other buffers indigo, banks light grey.
 
-**Status: not signed off.** Run one-3, `make signoff PMX_FLOW=one` from an empty `build/`
-(RTL 67bd553, flow of commit 03631f5), gave SIGNOFF FAIL: 27 checks pass, and drc fails on
-four V1.S.2 markers, each at a clock gate's pin next to a neighbor's (`runs/one-3.rst`). Every
-own script passes on it. The figures below are one-3's unless the source says otherwise.
-Run one-4, the same command with padded clock gates (commit 787b642), gave SIGNOFF FAIL on
-two V1.S.2 markers inside clock gates and on two hold endpoints at FF by 0.2 ps
-(`runs/one-4.rst`).
+**Status: signed off.** Run one-5, `make signoff PMX_FLOW=one FLOW_VARIANT=one NUM_CORES=12`
+from an empty `build/` on commit 4a7bae7 (RTL 67bd553), gave SIGNOFF PASS with 28 checks
+passing, and every own script passes on it (`runs/one-5.rst`). Commit 551792f then removed the
+ECO chain and the flow switch, leaving the same flow as the only one. **Release 1.0** is
+commit 551792f: `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--release` from a fresh clone with an
+empty `build/` gave SIGNOFF PASS with the release bars and every figure equal to one-5's (run
+rel-1, `runs/rel-1.rst`, `doc/release_notes.rst`). The figures below are one-5's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 ns, WNS >= 0 | +25.9 ps (`signoff` slack) | run one-3, commit 03631f5 |
-| Hold at SS, TT, FF | WNS >= 0 | +5.6 ps at FF, +14.7 at TT, +18.3 at SS, both modes (`signoff` slack) | run one-3 |
-| Configuration clock | 5.0 ns | met (`signoff` slack) | run one-3 |
-| Scan shift | 10 ns, eight chains | both modes pass at every corner (`signoff`); eight chains flushed in simulation on the final netlist | run one-3, `scripts/scan_shift.py` |
-| Clock insertion, skew | 350 ps, 80 ps | 296.5 and 73.4 ps at SS, 231.7 and 60.1 at TT, 197.3 and 55.1 at FF | run one-3, `scripts/clock_insertion.tcl` |
-| Clock-pin slew, port skew | 60 ps at TT, 50 ps | 48.6 ps, 32.7 ps (`signoff` clocks) | run one-3 |
-| Slew, capacitance | Liberty limits | met at every corner in both modes (`signoff` electrical) | run one-3 |
-| Throughput | 500 faces, 1,500 primitives per 1,000 cycles | 500 faces in each mode, 1,500 line and point primitives | `signoff` bench `test=rates`, run one-3 |
-| First-primitive latency | <= 28 cycles | 24 | `signoff` bench, run one-3 |
-| Size | about 50,000 placed cells, corrected to about 86,000 (at most 94,600) | 87,653 | run one-3, `scripts/check_cells.tcl` |
-| SLVT share | <= 32% | 17.0% | run one-3, `scripts/check_cells.tcl` |
-| Starting utilization, outline | 48%, 1.6:1 | 48.1%, 1.603 | run one-3, `scripts/check_floorplan.tcl` |
-| Die area | <= 36,000 um2 | 35,965.1 um2 | run one-3 |
-| Routing, lvs | clean | pass (`signoff` routing, lvs) | run one-3 |
-| drc | clean | **fails**: 4 V1.S.2 markers in 77 of 384 windows | run one-3 |
-| Netlist against RTL | equal | equiv and rtl pass (10,985 of 11,453 registers proved, 0 differences in 64 random runs) | run one-3 |
-| Static IR drop | <= 3% | 1.60% VDD, 0.67% VSS (`signoff` ir) | run one-3 |
-| Power at 1.0 GHz | no target | 42.8 mW on the workload (`signoff` power, TT) | run one-3 |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | `signoff` coverage, run one-3 |
-| Mutants | 85% of 30, 70% of 20 | 100%, 100% | `signoff` mutants, run one-3 |
+| Core clock at SS, setup | 1.0 ns, WNS >= 0 | +19.3 ps (`signoff` slack) | run one-5, commit 4a7bae7 |
+| Hold at SS, TT, FF | WNS >= 0 | +4.3 ps at FF, +11.7 at TT, +14.8 at SS, both modes (`signoff` slack) | run one-5 |
+| Configuration clock | 5.0 ns | met (`signoff` slack) | run one-5 |
+| Scan shift | 10 ns, eight chains | both modes pass at every corner (`signoff`); eight chains flushed in simulation on the final netlist | run one-5, `scripts/scan_shift.py` |
+| Clock insertion, skew | 350 ps, 80 ps | 295.2 and 74.3 ps at SS, 230.1 and 61.1 at TT, 196.0 and 56.1 at FF | run one-5, `scripts/clock_insertion.tcl` |
+| Clock-pin slew, port skew | 60 ps at TT, 50 ps | 48.6 ps, 32.9 ps (`signoff` clocks) | run one-5 |
+| Slew, capacitance | Liberty limits | met at every corner in both modes (`signoff` electrical) | run one-5 |
+| Throughput | 500 faces, 1,500 primitives per 1,000 cycles | 500 faces in each mode, 1,500 line and point primitives | `signoff` bench `test=rates`, run one-5 |
+| First-primitive latency | <= 28 cycles | 24 | `signoff` bench, run one-5 |
+| Size | about 50,000 placed cells, corrected to about 86,000 (at most 94,600) | 87,643 | run one-5, `scripts/check_cells.tcl` |
+| SLVT share | <= 32% | 17.0% | run one-5, `scripts/check_cells.tcl` |
+| Starting utilization, outline | 48%, 1.6:1 | 48.1%, 1.603 | run one-3, `scripts/check_floorplan.tcl` (floorplan unchanged since) |
+| Die area | <= 36,000 um2 | 35,965.1 um2 | run one-5 |
+| Routing, lvs | clean | pass (`signoff` routing, lvs) | run one-5 |
+| drc | clean | pass in 77 of 384 windows (`signoff` drc) | run one-5 |
+| Netlist against RTL | equal | equiv and rtl pass (10,985 of 11,453 registers proved, 0 differences in 64 random runs) | run one-5 |
+| Static IR drop | <= 3% | 1.60% VDD, 0.69% VSS (`signoff` ir) | run one-5 |
+| Power at 1.0 GHz | no target | 42.8 mW on the workload (`signoff` power, TT) | run one-5 |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.2% | `signoff` coverage, run one-5 |
+| Mutants | 85% of 30, 70% of 20 | 100%, 100% | `signoff` mutants, run one-5 |
 
 ## Closed and open
 
-Closed: the specification, interface document and integration notes (`doc/`), the
-reference model and its cases, the protocol models, the RTL with its bench, coverage and
-mutants in CI, the four-state reset check, the constraints of both modes, scan, the
-floorplan, placement, clock tree and routing scripts, and the hand-off views with their
-read-back check (`VIEWS PASS` on one-3's database).
+Closed: the specification, interface document, integration notes and release notes
+(`doc/`), the reference model and its cases, the protocol models, the RTL with its bench,
+coverage and mutants in CI, the four-state reset check, the constraints of both modes, scan,
+the floorplan, placement, clock tree and routing scripts, the flow with its two ECO stages
+that change no wire, the sign-off of run one-5, and the hand-off views with their read-back
+check (`VIEWS PASS` on one-5's database). `signoff/pending` lists no item.
 
 Open:
-- The one flow (`PMX_FLOW=one`: repairs at the clock tree and at global route with margins,
-  the tree balanced at its leaves, two ECO stages that change no wire) passes every check of
-  one-3 but drc, and has not replaced the chain yet.
-- drc: the padding of one-4 removed the markers between a gate and its side neighbor; two
-  remain inside gates, where a router via on a `CLK` stub stands too close to the cell's own
-  V1. Hold at FF misses by 0.2 ps on two flop-to-flop paths. Both fixes are in the next run.
-- The chain (`PMX_FLOW=chain`, the default until the one flow signs off) stopped in run
-  route-10 in its closing round: the resizer met a held net without a full global route
-  again (RSZ-0074). It stays buildable but unfixed; its history is in `runs/eco-rounds.rst`.
-- The integration notes give one-3's figures, of a database that is not signed off; three
-  figures there are still route-8's and say so.
-- Release 1.0 is not made. `signoff/pending` lists no item.
+- The drc check reads 77 of the die's 384 windows a run. One-5's GDS passed at the default
+  draw and at seeds 2 and 3 (`runs/one-5.rst`); which windows no draw read is not known.
+- Hold at FF is met by 4.3 ps, 1.7 ps less than the last complete sign-off of the ECO chain
+  (route-8, +6.0 ps, on the RTL before the rtl fix); setup and skew are better than there.
 
 ## Tools
 
