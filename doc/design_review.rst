@@ -115,9 +115,11 @@ by their plusargs.
        request going straight into the ``clk`` synchronizer, the core could capture a
        field bit that reached it after the capture edge.
      - serious
-     - The request and its fields are registered on ``clk_cfg`` before the crossing,
-       so the fields are stable a whole ``clk_cfg`` period before the core captures
-       them. The paths are bounded by the crossing's maximum delay.
+     - The request and its fields are registered on ``clk_cfg`` before the crossing:
+       the request register and the field registers load together on the ``clk_cfg``
+       edge that first samples ``cfg_req`` high, and the fields then hold until the
+       acknowledge. The core captures them two to three ``clk`` periods later, so the
+       1.0 ns maximum delay between the clocks is required for the capture.
      - ``signoff`` crossings and timing; ``test=config``
    * - S2
      - A core reset after an acknowledged write, with ``cfg_req`` still high. The core

@@ -778,8 +778,8 @@ Every figure that rests on it is an estimate:
   0.843 ns (one-5, ``signoff`` slack).
 * The bank clock pins among the sinks of ``clk``, whose load comes from the same view.
 
-The port arcs of the Liberty models do not pass through a bank, because each port is
-registered (the Claystone-PMX interface document, section Ports).
+The port arcs of the Liberty models do not pass through a bank, because every output
+comes from flops (the Claystone-PMX interface document, section Ports).
 
 Vertex reuse window
 -------------------

@@ -10,8 +10,9 @@ from. Numbers are decimal unless written with a ``0x`` prefix or as a Verilog li
 Ports
 -----
 
-All link ports are timed on ``clk``. Every output is driven by a flop, and every input
-lands in a flop before any decision is made on it.
+All link ports are timed on ``clk``. Every output is driven by a flop, except
+``vl_ready``, ``fl_ready`` and ``pr_valid``, which are AND gates of ``clk`` flops. Every
+input lands in a flop before any decision is made on it.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ lands in a flop before any decision is made on it.
    * - ``clk_cfg``
      - in
      - 1
-     - Configuration clock, 5.0 ns, asynchronous to ``clk``
+     - Configuration clock, nominally 5.0 ns or slower, asynchronous to ``clk`` at any
+       phase. It may stop while ``cfg_req`` and ``cfg_ack`` are both low.
    * - ``rst_cfg_n``
      - in
      - 1
@@ -104,7 +106,7 @@ lands in a flop before any decision is made on it.
    * - ``cfg_rdata``
      - out
      - 32
-     - Read data, valid while ``cfg_ack`` is high
+     - Read data, valid while ``cfg_ack`` is high, and zero then for a write
    * - ``scan_en``
      - in
      - 1
@@ -313,8 +315,8 @@ setup arithmetic, and the reference model follows it bit for bit.
    * - point
      - One point quad for vertex i for each flagged edge i, edge 0 first
 
-A culled face emits nothing, and neither does a line or point face without a flagged
-edge. Such faces count in ``CULL_COUNT``.
+A culled face emits nothing, and neither does a fill face of zero area or a line or
+point face without a flagged edge. Such faces count in ``CULL_COUNT``.
 
 Every emitted depth is the vertex depth plus the face's bias, saturated to the range 0
 to 2\ :sup:`24` - 1. The bias is zero unless the offset enable of the face's mode is set
@@ -348,8 +350,10 @@ when abs(dx) >= abs(dy).
 
 A point quad for vertex v has the half size H = size x 32 (size in quarter pixels,
 H in 1/256 pixel) and the corners (x - H, y - H), (x + H, y - H), (x + H, y + H) and
-(x - H, y + H), with za = zb = the biased depth of v. Every corner coordinate saturates
-to the 24-bit two's complement range.
+(x - H, y + H), with za = zb = the biased depth of v.
+
+Every corner coordinate of a line or point quad saturates to the 24-bit two's
+complement range.
 
 Primitive link
 --------------
@@ -389,11 +393,11 @@ The port is a four-phase handshake on ``clk_cfg``. The front end sets ``cfg_writ
 sees ``cfg_ack`` high. The block raises ``cfg_ack`` when the access is complete, with
 ``cfg_rdata`` valid for a read. The front end then lowers ``cfg_req``, and the block
 lowers ``cfg_ack``. A new request may be raised once ``cfg_ack`` is low.
-``cfg_rdata`` is zero after a write.
 
-The request is registered on ``clk_cfg`` together with its fields before it crosses to
-``clk``, so the fields have settled for a whole ``clk_cfg`` period before the core
-captures them. The core works from that copy.
+The request register and the field registers load together on the ``clk_cfg`` edge
+that first samples ``cfg_req`` high, and the fields then hold until the acknowledge.
+The core captures them two to three ``clk`` periods later, so the 1.0 ns maximum delay
+between the clocks is required for the capture. The core works from that copy.
 
 A read completes at once. A write to ``CREDIT_LIMIT`` also completes at once and
 applies to the next cycle's sends. Any other write lowers ``fl_ready``, waits until
@@ -469,7 +473,7 @@ acknowledged.
      - ``CULL_COUNT``
      - RO
      - 0
-     - Faces that emitted nothing, modulo 2\ :sup:`32`
+     - Faces counted in ``FACE_COUNT`` that emitted nothing, modulo 2\ :sup:`32`
    * - 0x0A
      - ``PRIM_COUNT``
      - RO
@@ -478,8 +482,10 @@ acknowledged.
    * - 0x0B
      - ``STATUS``
      - RO
-     - 0
-     - 8:0 outstanding count, 17:9 reorder buffer occupancy, 18 pipeline empty
+     - 0x00040000
+     - 8:0 outstanding count, 17:9 reorder buffer occupancy, 18 pipeline empty: no
+       accepted face waits for issue or has primitives still to write into the reorder
+       buffer (primitives may wait in the buffer for credits)
 
 ``RASTER`` fields: a face is counter-clockwise when its signed area is positive.
 With ``FRONT_CW`` clear, counter-clockwise faces are front-facing, and with it set,
@@ -514,7 +520,7 @@ cycle of a clearing write leaves its bit set.
      - A face names a slot that has not been written since the core reset
    * - 3
      - ``BEAT_SAME_SLOT``
-     - Both vertices of a beat are written to one slot
+     - Both vertices of a beat are written to one slot below ``VRF_ENTRIES``
    * - 4
      - ``CREDIT_UNDERFLOW``
      - More credits return than are outstanding
@@ -538,7 +544,8 @@ queues and the reorder buffer, marks every slot unwritten, clears the outstandin
 count and returns every register to its reset value. The configuration handshake
 keeps its state: an access that is already acknowledged stays acknowledged until
 ``cfg_req`` falls, and a write that has not yet updated its register is carried out
-once the reset ends, on top of the reset values, and then acknowledged.
+once the reset ends, on top of the reset values, and then acknowledged. An access
+that reaches the core while it is in reset is served once the reset ends.
 
 A configuration reset alone (``rst_cfg_n`` low) resets only the handshake. ``cfg_ack``
 falls. An access that has not yet updated its register is abandoned and never
@@ -548,7 +555,9 @@ low. Registers and traffic are not affected.
 Latency and throughput
 ----------------------
 
-Without contention, the first primitive of a face is sampled on ``pr_valid`` at most
-28 cycles after the edge at which the face is accepted. The block accepts one face every two cycles in every mode, and in
-line or point mode with every edge flagged it sustains 1.5 primitives a cycle, as long
-as credits return at once.
+Without contention, that is with every credit returned at the clock edge after its
+primitive is sent and ``CREDIT_LIMIT`` at 8 or more and not written, the first
+primitive of a face is sampled on ``pr_valid`` at most 28 cycles after the edge at
+which the face is accepted. Under the same condition the block accepts one face every
+two cycles in every mode, and in line or point mode with every edge flagged it
+sustains 1.5 primitives a cycle.

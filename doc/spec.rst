@@ -190,9 +190,11 @@ Crossings
        the synchronized acknowledge rises
 
 Paths between the clocks are bounded by a maximum delay of 1.0 ns without clock
-latency, and hold is not checked across them. The request fields are stable for a
-whole ``clk_cfg`` period before the request register rises, and for at least two
-``clk`` periods more before the core captures them, so the bound leaves margin.
+latency, and hold is not checked across them. The request register and the field
+registers load together on the ``clk_cfg`` edge that first samples ``cfg_req`` high,
+and the fields then hold until the acknowledge. The core captures them two to three
+``clk`` periods later, so the 1.0 ns maximum delay between the clocks is required for
+the capture.
 
 Scan and clock gating
 ---------------------
@@ -322,10 +324,12 @@ Budgets
      - 350 ps, 80 ps
      - Project script on the routed design
    * - Latency
-     - 28 cycles
+     - 28 cycles, under the condition of the Claystone-PMX interface document, section
+       Latency and throughput
      - Bench figure
    * - Throughput
-     - 500 faces and 1,500 line or point primitives per 1,000 cycles
+     - 500 faces and 1,500 line or point primitives per 1,000 cycles, under the same
+       condition
      - Bench figures
    * - Size
      - About 86,000 placed cells (first estimate about 50,000), at most 10% more

@@ -104,9 +104,11 @@ from = ["rst_cfg_n"]
 to = ["u_rst_cfg_core_sync.stage", "u_rst_cfg_sync.stage"]
 reason = "the configuration reset passes a synchronizer on each clock"
 
-# the access fields are captured on clk_cfg before the request rises and are loaded on clk by the
-# request's synchronized rising edge; the read data is loaded before the acknowledge rises and
-# sampled on clk_cfg by the acknowledge's synchronized rising edge
+# the access fields load on the clk_cfg edge at which the request register rises and hold until the
+# acknowledge; they are loaded on clk by the request's synchronized rising edge, two to three clk
+# periods later, so the 1.0 ns maximum delay between the clocks is required for the capture. the
+# read data is loaded before the acknowledge rises and sampled on clk_cfg by the acknowledge's
+# synchronized rising edge
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.write_cfg", "u_cfg.addr_cfg", "u_cfg.wdata_cfg"]
