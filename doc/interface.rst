@@ -367,6 +367,17 @@ while the outstanding count is below ``CREDIT_LIMIT``. In a cycle it sends at mo
 ``CREDIT_LIMIT`` minus the outstanding count. A set bit of ``pr_credit`` returns one
 credit, so up to two come back in a cycle.
 
+A primitive is sent at the clock edge that samples it on ``pr_valid``, and a credit is
+returned at the edge that samples its bit of ``pr_credit``. A credit counts for the
+sends from the fourth edge after its return: at each edge the block sends at most two
+primitives and at most ``CREDIT_LIMIT`` less the primitives sent at earlier edges plus
+the credits returned four or more edges earlier. With the pipeline empty (``STATUS`` bit
+18) and ``CREDIT_LIMIT`` not written, it sends exactly the smallest of two, the
+primitives waiting in the reorder buffer and that count. While faces are in the
+pipeline, lane writes take the banks first and fewer may leave. A credit returned at the
+edge after its primitive is sent therefore pays for a send five edges after that send,
+so two primitives a cycle need a ``CREDIT_LIMIT`` of 10 or more.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60

@@ -35,7 +35,8 @@ is issued sixteen cycles after it at the earliest and writes the entry in its ow
 first cycle after issue, so setup may grow by one more stage before the entries must
 grow.
 The buffer drains in slot order, which is API order, two primitives a cycle, as
-credits allow.
+credits allow (the credit timing is in the Claystone-PMX interface document, section
+Primitive link).
 
 Nothing after the issue stalls. A face is issued only when the reorder buffer has
 three free slots beyond those reserved for faces already issued, so every primitive

@@ -455,6 +455,67 @@ module pmx_tb;
     end
   end
 
+  // credit timing (interface document, section Primitive link): at each edge the block sends at most
+  // CREDIT_LIMIT less the primitives sent at earlier edges plus the credits returned four or more edges
+  // earlier, and with the pipeline empty and the limit not written exactly the smallest of two, the
+  // primitives waiting and that count. The bound is judged at every edge out of reset, with the larger of the
+  // old and the new limit while a CREDIT_LIMIT write is in flight; the exact count only while drain_check is
+  // set. The history counts from the last reset, and credits beyond the outstanding count are left out, as
+  // the block ignores them.
+  localparam int CREDIT_LAG = 4;
+  bit drain_check = 1'b0;
+  int drain_limit = 32;
+  int drain_waiting = 0;
+  int drain_edges = 0;
+  int drain_misses = 0;
+  int bound_misses = 0;
+  int link_edge = 8;
+  int link_sent = 0;
+  int link_credited = 0;
+  int link_credit_history [8];
+
+  always @(posedge clk) begin
+    int sends;
+    int credits;
+    int allowed;
+    int expected;
+    sends = int'(pr_valid[0]) + int'(pr_valid[1]);
+    credits = min_int(int'(pr_credit[0]) + int'(pr_credit[1]), link_sent - link_credited);
+    if (!rst_n) begin
+      link_sent = 0;
+      link_credited = 0;
+      for (int i = 0; i < 8; i++) begin
+        link_credit_history[i] = 0;
+      end
+    end else begin
+      // link_credit_history[e % 8] holds the credits returned at edges before e
+      allowed = credit_limit_check - link_sent + link_credit_history[(link_edge - CREDIT_LAG + 1) % 8];
+      if (sends > max_int(allowed, 0)) begin
+        bound_misses++;
+        if (bound_misses <= 3) begin
+          fail($sformatf("%0d primitives sent with %0d allowed by CREDIT_LIMIT %0d", sends, allowed, credit_limit_check));
+        end
+      end
+      if (drain_check) begin
+        allowed = drain_limit - link_sent + link_credit_history[(link_edge - CREDIT_LAG + 1) % 8];
+        expected = min_int(2, min_int(drain_waiting, max_int(allowed, 0)));
+        drain_edges++;
+        if (sends != expected) begin
+          drain_misses++;
+          if (drain_misses <= 3) begin
+            fail($sformatf("%0d primitives sent with %0d waiting and %0d allowed by CREDIT_LIMIT %0d", sends,
+                           drain_waiting, allowed, drain_limit));
+          end
+        end
+        drain_waiting -= sends;
+      end
+      link_sent += sends;
+      link_credited += credits;
+    end
+    link_edge++;
+    link_credit_history[link_edge % 8] = link_credited;
+  end
+
   // producer and rasterizer drive on the falling edge
   task automatic drive_vertex_link();
     logic [171:0] beat;
@@ -1215,6 +1276,67 @@ module pmx_tb;
       if (list_faces < 500) fail($sformatf("list_faces_per_kcycle %0d below 500", list_faces));
       if (latency > 28) fail($sformatf("first_prim_latency_cycles %0d above 28", latency));
       group_end("goals 500 faces, 1500 primitives per kcycle, 28 cycles");
+
+      credit_drain(2, CREDIT_AT_ONCE, 0, 60);
+      credit_drain(3, CREDIT_RANDOM, 3, 60);
+      credit_drain(8, CREDIT_AT_ONCE, 0, 60);
+      credit_drain(10, CREDIT_RANDOM, 8, 60);
+      credit_drain(32, CREDIT_AT_ONCE, 0, 60);
+    endtask
+
+    // a backlog built while credits are withheld drains with the pipeline empty; every edge of the
+    // drain is judged against the credit timing of the interface document, section Primitive link
+    task automatic credit_drain(int limit, credit_mode_t mode, int delay, int faces);
+      int last;
+      int start_cycle;
+      logic [31:0] status;
+      group_begin($sformatf("rates drain, CREDIT_LIMIT %0d", limit));
+      pulse_core_reset(8);
+      credit_mode = CREDIT_AT_ONCE;
+      credit_delay_limit = 0;
+      watch(0, 0);
+      load_case("strip_line");
+      apply_config(0);
+      register_write(ADDR_CREDIT_LIMIT, 32'(limit));
+      credit_mode = CREDIT_STOP;
+      start_stream(0, faces);
+      last = prim_start[0][faces];
+      if (last <= limit + 8) begin
+        fatal($sformatf("strip_line gives %0d primitives in %0d faces, too few for a backlog", last, faces));
+      end
+      start_cycle = cycle;
+      do begin
+        if (cycle > start_cycle + 2000) begin
+          fatal("pipeline not empty 2000 cycles after the faces were offered");
+        end
+        register_read(ADDR_STATUS, status);
+      end while (faces_accepted < faces || !status[18]);
+      if (int'(status[17:9]) != last - received_total || int'(status[8:0]) != received_total) begin
+        fail($sformatf("STATUS %08h with %0d primitives sent and %0d waiting", status, received_total,
+                       last - received_total));
+      end
+      drain_limit = limit;
+      drain_waiting = last - received_total;
+      drain_edges = 0;
+      drain_misses = 0;
+      drain_check = 1'b1;
+      credit_delay_limit = delay;
+      credit_mode = mode;
+      while (received_total < last) begin
+        if (cycle > start_cycle + 8000) begin
+          fatal($sformatf("drain stopped with %0d of %0d primitives received", received_total, last));
+        end
+        step();
+      end
+      drain_check = 1'b0;
+      credit_mode = CREDIT_AT_ONCE;
+      credit_delay_limit = 0;
+      face_gate = OPEN_GATE;
+      watch(400, 400);
+      wait_stream_done(20000);
+      check_idle("strip_line drain");
+      group_end($sformatf("%0d primitives over %0d edges, %0d edges differ, credits %s", status[17:9], drain_edges,
+                          drain_misses, mode == CREDIT_AT_ONCE ? "at once" : $sformatf("random up to %0d cycles", delay)));
     endtask
 
     task automatic plan_credit_stops();
